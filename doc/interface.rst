@@ -178,19 +178,19 @@ completes with an error status when:
 Registers
 ---------
 
-=============  ===========  ======  ===========  ==============================================================
-Address        Name         Access  Reset        Function
-=============  ===========  ======  ===========  ==============================================================
-0x00           ``ID``       RO      0x414D4301   block identity and version
-0x04 to 0x07   ``SHARE0-3`` RW      48           [6:0] return buffer entries that slice 0 to 3 may hold
-0x08           ``SNAPSHOT`` WO      none         a write copies every counter into the snapshot
-0x10 + 4N      ``REQS``     RO      0            requests accepted on port N
-0x11 + 4N      ``RDBURSTS`` RO      0            read bursts granted to slice N
-0x12 + 4N      ``WRBURSTS`` RO      0            write bursts granted to slice N
-0x13 + 4N      ``BEATS``    RO      0            beats returned on port N
-0x20           ``STALLS``   RO      0            cycles with ``cmd_ready`` low
-0x21           ``BLOCKED``  RO      0            cycles with a read held back by the return buffer or a share
-=============  ===========  ======  ===========  ==============================================================
+=============  ============  ======  ===========  ==============================================================
+Address        Name          Access  Reset        Function
+=============  ============  ======  ===========  ==============================================================
+0x00           ``ID``        RO      0x414D4301   block identity and version
+0x04 to 0x07   ``SHARE0-3``  RW      48           [6:0] return buffer entries that slice 0 to 3 may hold
+0x08           ``SNAPSHOT``  WO      none         a write copies every counter into the snapshot
+0x10 + 4N      ``REQS``      RO      0            requests accepted on port N
+0x11 + 4N      ``RDBURSTS``  RO      0            read bursts granted to slice N
+0x12 + 4N      ``WRBURSTS``  RO      0            write bursts granted to slice N
+0x13 + 4N      ``BEATS``     RO      0            beats returned on port N
+0x20           ``STALLS``    RO      0            cycles with ``cmd_ready`` low
+0x21           ``BLOCKED``   RO      0            cycles with a read held back by the return buffer or a share
+=============  ============  ======  ===========  ==============================================================
 
 Counters are 32 bits wide and wrap. A snapshot copies all of them on one ``clk`` edge. A share of 0 stops the
 slice's reads, and shares above 64 act as 64. A configuration write takes effect in the main domain within 10

@@ -1,0 +1,222 @@
+Emory-AMC implementation plan
+=============================
+
+Emory-AMC is the memory-request coalescer of one HBM3 channel of the accelerator. It takes vector requests from four
+network ports, turns each request into the fewest 64-byte bursts, issues them to the channel's controller and PHY
+macro, and returns read words to the requesting lanes in request order. The sort-then-merge aggregation and the
+read and write reorder networks follow the aggregating memory controller of Reusable OpenCL FPGA Infrastructure,
+chapter 4, sections 4.3.1 to 4.3.3. The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). What
+is seen at the ports and registers is specified in the interface specification (doc/interface.rst).
+
+Levels
+------
+
+==========  ===============  ===================  =========================  ============================
+Level       Module           Instances            Cells (planned)            Memories
+==========  ===============  ===================  =========================  ============================
+top         ``emory_amc``    1                    12,000 stated              8 x ``fakeregfile_64x64``
+partition   ``amc_slice``    ``u_slice0`` to 3    24,000 each                6 x ``fakeregfile_64x64``
+black box   ``hbm_mc_phy``   ``u_phy``            none                       none
+==========  ===============  ===================  =========================  ============================
+
+The slice is hardened once and placed four times. Its abstract (LEF and Liberty at SS, TT and FF) is what the top
+is placed and timed with. ``fakeregfile_64x64`` is the kit's two-port memory of 64 words of 64 bits with a bit
+write mask, 8.36 x 28 um, with its pins on one edge. It has a typical timing view only, so its arcs carry a 10%
+derate and every figure that rests on it is an estimate.
+
+Slice pipeline
+--------------
+
+A slice accepts one request per cycle on its request link and issues at most one burst per cycle.
+
+#. Ingress. The request registers sit at the link pins. An accepted request gets a queue index. Its write data go
+   to four memories, and its byte enables, lane mask, write flag and tag to a fifth.
+#. Sort. An 8-input odd-even merge network of 19 compare-exchange units in 6 levels orders the lanes by burst
+   address and carries each lane's number and word. It is registered after every second level. Masked lanes sort
+   last.
+#. Sorted-request FIFO. It decouples the sort from the merge. ``reqN_ready`` is driven from a register by a credit
+   count that covers every request in the sort stages and the FIFO, so the FIFO is as deep as that credit loop and
+   one request per cycle is sustained.
+#. Merge. The seven neighbour compares are made one stage ahead. The merge loop holds the pending-lane mask,
+   selects the first pending sorted lane, takes the run of equal neighbours as one burst and clears it, one burst
+   per cycle. This loop is the one timing loop of the slice that cannot be pipelined.
+#. Write reorder. For each burst byte the highest-numbered lane of the burst that targets that word and enables
+   that byte supplies the byte and sets its mask bit. The lane data are read from the queue memories once per
+   request and held for all its bursts.
+#. Burst out. Bursts wait in an output queue. Each burst that enters it is reported to the top's arbiter with its
+   type, and each grant launches the oldest burst two cycles later.
+#. Read tracker. Each launched read burst writes its per-lane word select and valid bits, tag and last flag into
+   the sixth memory, a FIFO of up to 64 outstanding bursts.
+#. Read reorder. Each returned burst pops the tracker head, which is prefetched, and each lane selects its word.
+   Beats wait at the ``rspN_*`` pins in a return FIFO, whose free entries are offered to the top as credits.
+
+``WORDS_PER_PASS`` sets how many burst words the write and read reorder networks handle in one cycle. At 16 a burst
+takes one pass. At 8 it takes two, and a slice's coalesced rate halves, while four busy slices still fill the
+macro's port. It is set after the first synthesis to bring the slice nearest its planned size.
+
+An empty read (lane mask 0) is issued as an ordinary read burst with no lanes. It passes through the output queue in
+order, takes a return buffer entry, a tracker entry, a credit and a return bus cycle like any other read, and its
+beat carries no data. This keeps its beat in its place in request order.
+
+Top
+---
+
+The arbiter sits in the hub next to the macro. It keeps for each slice a FIFO of the types of the bursts that the
+slice has reported and not yet been granted, and grants one slice per cycle round robin among the slices whose
+oldest burst is eligible. A write is eligible whenever it is queued. A read is eligible only when the return buffer
+has a free entry, which the grant reserves, and the slice holds fewer entries than its share (48 of 64 after
+reset). A slice whose oldest burst is a blocked read is not granted, so its later writes wait behind it, while the
+other slices go on. The arbiter stops granting when the skid FIFO in front of the macro could not absorb every burst
+already granted, so no burst is lost while ``cmd_ready`` is low.
+
+The pair stage under each column of slices forwards the burst of whichever of its two slices was granted, through
+a register. It holds no queue. The hub holds the skid FIFO, the command registers at the macro's input pins and the
+capture registers at its output pins.
+
+The return order records the slice of each granted read and keeps a queue of return buffer entries for each slice,
+so that one stalled return link does not block the others. The return buffer of eight memories side by side holds
+64 bursts of 512 bits. Read data are captured at the macro pins and written to the entry that was reserved for them.
+When the captured burst is the oldest of its slice and that slice holds a return credit, the capture register feeds
+the return bus directly. One 512-bit return bus with a valid for each slice runs back along the spine, with one
+pipeline register in the spine.
+
+A read holds its entry from grant to the end of its drain, about 8 cycles plus the macro's read latency. With a read
+latency of 32 cycles one slice can stream reads at one burst per cycle within its share of 48, and a slice whose
+return link stalls holds at most its share, leaving 16 entries to the others.
+
+The register ring node forwards flits and answers accesses to its registers in one ``ring_clk`` cycle from copies
+held in the ring domain. Configuration writes reach the main domain through a request and acknowledge handshake
+with held data. Counter values reach the ring domain through a snapshot handshake.
+
+Clocks
+------
+
+=============  ==============  ===========  ============  =================  =====================================
+Clock          Port            func         shift         Uncertainty        Drives
+=============  ==============  ===========  ============  =================  =====================================
+``clk``        ``clk``         1.000 ns     10 ns         30 ps setup,       slices, arbiter, return path, macro
+                                                          8 ps hold
+``ring_clk``   ``ring_clk``    5.000 ns     10 ns         30 ps setup,       register ring node
+                                                          8 ps hold
+=============  ==============  ===========  ============  =================  =====================================
+
+The two clocks are asynchronous. Every crossing goes through a two-flop synchronizer or a handshake with held data,
+and is bounded by a ``set_max_delay`` of one ``clk`` period with a false path on hold. Clock gates are instantiated
+through one wrapper around ``ICGx1_ASAP7_75t_R``. Its test enable is ``scan_en``, and its enable is forced on while
+the domain is in reset, because every register uses the synchronous reset and a gated register would otherwise keep
+its old value through reset.
+
+Resets
+------
+
+Each domain has its own reset port, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. Assertion and release
+both pass through a two-flop synchronizer, so every register and every clock-gate enable sees both edges on a timed
+clock edge. Registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous
+reset, and an asynchronous assertion that reached some flops of a register before a clock edge and others after it
+could leave a half-cleared transfer at an output. The main domain's reset is distributed from registers after the
+synchronizer, to the hub and the ring node's main side and to each slice's ``rst_n`` pin.
+
+A reset of the main domain alone clears the slices, the arbiter, the return buffer state, the counters and the
+configuration, and holds the macro's ``rst_n`` low, so that the macro drops its outstanding commands. All requests
+and beats in flight are dropped, and every ``reqN_ready`` is held low until after release. The ring keeps forwarding
+flits, and an access to this node meanwhile completes with an error status.
+
+A reset of the ring domain alone clears the ring node. Flits that arrive while it is held and on the first two
+``ring_clk`` edges after release are dropped, those for other nodes too, and the ring master repeats them after its
+time-out. After release the node reloads its copy of the configuration from the main domain, which is untouched.
+
+Modes
+-----
+
+In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and both clocks toggle at 100 MHz from
+their own ports. While ``scan_mode`` is 1 the macro's ``rst_n`` is held low and ``cmd_valid`` is forced low after the
+last register, so shifted data never reach the channel. Each chain holds registers of one clock domain only, so no
+lockup latch is needed. There are four chains in each slice and four in the top (three on ``clk``, one on
+``ring_clk``), 20 in all. No chain ends on a synchronizer's first stage. The chains are stitched by location after
+the first global placement.
+
+Floorplan
+---------
+
+The die is an L in a W x H = 2:1 box, with the north-east 0.4W x 0.5H notched for the neighbouring channel's network
+router. The four slices fill the west leg in two rows and two columns. ``u_slice0`` (MY) and ``u_slice3`` (R0) form
+the upper row, ``u_slice1`` (R0) and ``u_slice2`` (MY) the lower row, so that the link pins of every slice face north
+and its spine pins face south, and the two columns mirror each other about the middle channel.
+
+The first outline comes from the planned slice of about 150 x 87 um at 48% utilization. Across the west leg:
+
+===================================  ==========
+Item                                 Width
+===================================  ==========
+``u_slice0`` and ``u_slice1``        150 um
+middle channel                       12 um
+``u_slice3`` and ``u_slice2``        150 um
+corridor beside ``u_slice3``         12 um
+west leg (0.6W)                      324 um
+===================================  ==========
+
+so W = 540 um. From south to north:
+
+===================================  ==========
+Item                                 Height
+===================================  ==========
+spine strip                          65 um
+``u_slice1`` and ``u_slice2``        87 um
+row channel                          12 um
+``u_slice0`` and ``u_slice3``        87 um
+north margin                         20 um
+die height H                         271 um
+===================================  ==========
+
+so H is about 270 um, which keeps the 2:1 box (540 x 270 um, 116,640 um2 less the notch's 216 x 135 um). The outline
+is derived again from the synthesized slice, and joins the limits at RTL freeze.
+
+Links. ``u_slice0`` connects straight up through the north margin. ``u_slice1`` and ``u_slice2`` are reached on M7
+over the slice above them, the only layer that the top can use over a partition. Each slice's link pins lie on its
+north edge within its east 70% in R0 (its west 70% when mirrored), which gives about 1,600 M7 tracks for 842 wires,
+less the top's M7 power shapes. Slice 3's 565 request-link wires enter on the north edge east of slice 2's pins, and
+only its 277 return-link wires enter from the notch's west edge, through the 12 um corridor and the 20 um margin. The
+corridor has about 325 usable vertical tracks and the margin about 540 usable horizontal ones, so both carry the 277
+wires, where all 842 would not fit. Along the die edge the link pins are in slice order, west to east and then down
+the notch.
+
+Spine. The buses of the upper slices cross the row channel on M7 and run over the lower slices to the spine strip.
+Each slice carries about 1,120 spine wires. The busiest part of the strip, under the east column, carries both pair
+streams and the return bus, about 1,750 wires on M2, M4 and M6 at about 27 usable tracks per um, so the strip is
+65 um high.
+
+Hub. The area between the macro's north edge and the notch holds the arbiter, the skid FIFO, the capture registers
+and the eight return-buffer memories, next to the macro's pins. ``hbm_mc_phy`` (130 um along the south edge, 45 um
+high) sits on the south edge under the notch with its PHY side south and a 4 um halo. Its signal pins are on its
+north edge.
+
+Clock tree. ``clk`` enters on the west edge and runs in a trunk along the strip to the hub and up to each slice's
+clock pin. The macro's clock pin is clocked 30 to 60 ps before the hub registers that face it, inside the 80 ps
+window, which gives hold at its inputs (30 ps plus 8 ps of uncertainty against about 33 ps of clock-to-output at the
+fast corner) at the cost of setup, which has 700 ps to spare. Insertion delay to every register, inside the slices
+too, is at most 600 ps.
+
+Power. The slices are routed on M1 to M6 and their grid ends in M6 straps, with M5 and M6 straps over their memories.
+The top is routed to M7 and has an M8 and M9 mesh, fed from bump sites on M9 whose pitch is an assumption stated in
+the integration notes. The 10 um M9 strip along the macro's south edge stays free for its own supply bumps. The
+static IR-drop limit of 3% is split as 2.5% for the top and 0.5% inside a slice, because the drops of the two levels
+add.
+
+Budgets
+-------
+
+=======================================  ============================================================================
+Path                                     Budget
+=======================================  ============================================================================
+request link into a slice                input delay 500 ps, so about 440 ps of top wiring and slice logic to the
+                                         first register after uncertainty and setup
+return link out of a slice               output delay 450 ps, from a register at the pins
+ready of each link                       500 ps on ``reqN_ready`` and 450 ps on ``rspN_ready``
+ring ports                               40% of the ring period, 2.0 ns
+hub register to macro input              1,000 - 180 - 30 ps less skew, so the registers stand beside the pins
+macro output to capture register         1,000 - 260 - 30 ps less setup and skew
+read return, uncontended                 macro output, capture, return bus register (bypass), spine register, slice
+                                         input register, read reorder and output register: 5 cycles, 7 without the
+                                         bypass, 8 at most
+Vt                                       SLVT at most 35% of cells at each level
+=======================================  ============================================================================
