@@ -1,0 +1,55 @@
+# Layout flow of the levels: inputs, checkpoints and targets. The tools that
+# run each step are named in tools/flow.mk.
+
+FLOW_OUT ?= build/flow
+RTL_DIR ?= rtl
+
+amc_slice_SDC ?= constraints/amc_slice_flow.sdc
+amc_slice_SCRIPTS := flow/slice
+amc_slice_RTL = $(filter-out $(RTL_DIR)/hbm_mc_phy.v,$(wildcard $(RTL_DIR)/*.v))
+amc_slice_CLOCKS := 'clk'
+SLICE := $(FLOW_OUT)/amc_slice
+
+FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl
+
+.PHONY: synth-slice floorplan-slice place-slice ci-slice eqcheck-slice FORCE
+
+synth-slice: $(SLICE)/1_synth.v
+
+floorplan-slice: $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.def $(SLICE)/reports/floorplan.png
+
+place-slice: $(SLICE)/4_place.odb $(SLICE)/4_place.def $(SLICE)/4_place.v $(SLICE)/reports/place.png
+
+# the faults that stop continuous integration are the figures named *faults
+ci-slice: $(SLICE)/4_place.odb $(SLICE)/4_place.def
+	@awk '$$1 ~ /faults$$/ && $$2 != 0 { print FILENAME ": " $$0; failed = 1 } END { exit failed }' \
+		$(SLICE)/reports/floorplan.figures $(SLICE)/reports/place.figures
+	@echo "ci-slice: no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply"
+
+eqcheck-slice: $(SLICE)/eqcheck/reference.v $(SLICE)/eqcheck/synth.pass $(SLICE)/eqcheck/place.pass
+
+# Each stage hangs on a stamp that holds the checksums of its inputs. The stamp
+# is rewritten only when one of them changes, so a stage is redone when its
+# inputs differ, not when they are merely newer.
+$(SLICE)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) $(amc_slice_SDC) tools/synth.tcl FORCE
+$(SLICE)/floorplan.inputs: $(SLICE)/1_synth.v $(amc_slice_SDC) $(amc_slice_SCRIPTS)/config.tcl \
+	$(amc_slice_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) FORCE
+$(SLICE)/scan.inputs: $(SLICE)/2_floorplan.def $(amc_slice_SDC) $(amc_slice_SCRIPTS)/config.tcl \
+	$(amc_slice_SCRIPTS)/scan.tcl $(FLOW_COMMON) FORCE
+$(SLICE)/place.inputs: $(SLICE)/3_scan.def $(amc_slice_SDC) $(amc_slice_SCRIPTS)/config.tcl \
+	$(amc_slice_SCRIPTS)/place.tcl $(FLOW_COMMON) FORCE
+
+%.inputs:
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# runs one step with its log, and notes its time
+flow_step = @mkdir -p $(FLOW_OUT)/$*/logs; start=$$(date +%s); echo "$* $(1)"; \
+	if ( $(2) ) > $(FLOW_OUT)/$*/logs/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_OUT)/$*/times; \
+	else tail -30 $(FLOW_OUT)/$*/logs/$(1).log; exit 1; fi
+
+FORCE:
+
+.DELETE_ON_ERROR:
