@@ -40,19 +40,33 @@ module amc_counter_bank (
     end
 
     // counters
+    // each counter is split into halves, and the carry into the upper half
+    // comes from a register that holds whether the lower half is all ones,
+    // which keeps the 32-bit increment out of one clk cycle
     generate
         for (i = 0; i < 18; i = i + 1) begin : g_counter
-            reg [31:0] value;
+            reg  [15:0] low;
+            reg  [15:0] high;
+            reg         low_full;
+            wire [15:0] low_next;
+            wire        carry;
+
+            assign low_next = low + {15'd0, event_seen[i]};
+            assign carry = event_seen[i] & low_full;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    value <= 32'd0;
+                    low <= 16'd0;
+                    high <= 16'd0;
+                    low_full <= 1'b0;
                 end else begin
-                    value <= value + {31'd0, event_seen[i]};
+                    low <= low_next;
+                    high <= high + {15'd0, carry};
+                    low_full <= event_seen[i] ? (low == 16'hfffe) : (low == 16'hffff);
                 end
             end
 
-            assign count[32 * i +: 32] = value;
+            assign count[32 * i +: 32] = {high, low};
         end
     endgenerate
 
