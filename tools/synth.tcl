@@ -45,14 +45,20 @@ foreach file [lsort [glob $rtl_dir/*.v]] {
     }
 }
 if {$level eq "emory_amc"} {
+    set_reset_inputs {rst_n ring_rst_n}
     read_rtl -top emory_amc -include $rtl_dir -blackbox amc_slice -blackbox hbm_mc_phy $rtl_files $rtl_dir/hbm_mc_phy.v
 } else {
+    set_reset_inputs {rst_n}
     read_rtl -top $level -include $rtl_dir $rtl_files
 }
 
 flow_source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_sdc $sdc_file
+
+# the first layouts lost about 10% of the period on the sort stages that the
+# estimate had met exactly, so paths between registers get 5% more here
+set_layout_estimate -figures {derate 0.05}
 
 # instantiated clock gates stay, enables and all
 set clock_gates [get_cells -quiet -hierarchical *u_icg]
