@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     }
     dict incr counts cells
     set cell_area [expr {$cell_area + $area}]
-    if {[$master isSequential]} {
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         dict incr counts flops
     } elseif {[string match BUFx* [$master getName]]} {
         dict incr counts buffers
@@ -134,6 +134,9 @@ if {$cells_placed} {
     dict set figures tns_ps [format %.1f [total_negative_slack -max]]
     dict set figures hold_wns_ps [format %.1f [worst_slack -min]]
     dict set figures hold_tns_ps [format %.1f [total_negative_slack -min]]
+}
+if {[info exists route_overflow]} {
+    dict set figures route_overflow $route_overflow
 }
 
 set figures_file [open $report_base.figures w]

@@ -54,8 +54,10 @@ set scan_twin_name {SDFHx\1_ASAP7_75t_\2}
 set sync_first_stage {(^|\.)stage1(_n)?(\$|$)}
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_strip_height 5.4
-set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_fanout 24
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_leaf_fanout 24
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_fanout 8
 
 # placement
 set place_seed 1

@@ -138,7 +138,8 @@ close $chain_file
 
 # scan enable tree
 # the enable pins are split by halves, alternately across x and y, until each
-# group fits one buffer; each level of buffers is split the same way
+# group fits one buffer; each level of buffers is split the same way, with
+# fewer and stronger buffers above the leaves
 proc split_groups {items limit axis} {
     if {[llength $items] <= $limit} {
         return [list $items]
@@ -155,12 +156,14 @@ foreach iterm [$enable_net getITerms] {
     lappend sinks [concat $iterm [center [$iterm getInst]]]
 }
 set level 0
-while {[llength $sinks] > $scan_enable_fanout} {
+set fanout $scan_enable_leaf_fanout
+set master [$db findMaster $scan_enable_leaf_buffer]
+while {[llength $sinks] > $fanout} {
     set drivers {}
     set group_index 0
-    foreach group [split_groups $sinks $scan_enable_fanout 0] {
+    foreach group [split_groups $sinks $fanout 0] {
         set name "scan_en_tree_${level}_$group_index"
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
+        set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
         set x 0
@@ -181,9 +184,12 @@ while {[llength $sinks] > $scan_enable_fanout} {
         incr group_index
     }
     set sinks $drivers
+    set fanout $scan_enable_fanout
+    set master [$db findMaster $scan_enable_buffer]
     incr level
 }
-set_dont_touch [get_cells scan_en_tree_*]
+
+# the tree's nets keep their shape through repair, which may only size its buffers
 set_dont_touch [get_nets {scan_en scan_en_tree_*}]
 global_connect
 
@@ -196,8 +202,14 @@ detailed_placement
 improve_placement
 check_placement
 
-# congestion
-global_route -allow_congestion -congestion_report_file $build_dir/reports/place.congestion.rpt
+# congestion, from a global route that later stages make again
+tee -variable route_report -quiet {global_route -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/place.congestion.rpt}
+set route_file [open $build_dir/reports/place.route.rpt w]
+puts $route_file $route_report
+close $route_file
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_report -> \
+    overflow_horizontal overflow_vertical route_overflow
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
