@@ -33,10 +33,10 @@ struct beat {
 };
 
 struct port_stream {
-    struct request *req;
-    int nreq;
-    struct burst *bst;
-    int nbst;
+    struct request *request_list;
+    int nrequest;
+    struct burst *burst_list;
+    int nburst;
     struct beat *beat;
     int nbeat;
 };
@@ -171,8 +171,8 @@ static void execute(struct memory *m, struct port_stream *s, const struct reques
 
     /* empty read: one burst at lane 0's burst address, one empty beat */
     if (!r->write && count == 0) {
-        s->bst = grow(s->bst, s->nbst, sizeof *s->bst);
-        struct burst *o = &s->bst[s->nbst++];
+        s->burst_list = grow(s->burst_list, s->nburst, sizeof *s->burst_list);
+        struct burst *o = &s->burst_list[s->nburst++];
         memset(o, 0, sizeof *o);
         o->addr = burst_of(r->addr[0]);
         s->beat = grow(s->beat, s->nbeat, sizeof *s->beat);
@@ -185,8 +185,8 @@ static void execute(struct memory *m, struct port_stream *s, const struct reques
     }
 
     for (int i = 0; i < count; i++) {
-        s->bst = grow(s->bst, s->nbst, sizeof *s->bst);
-        struct burst *o = &s->bst[s->nbst++];
+        s->burst_list = grow(s->burst_list, s->nburst, sizeof *s->burst_list);
+        struct burst *o = &s->burst_list[s->nburst++];
         memset(o, 0, sizeof *o);
         o->write = r->write;
         o->addr = bursts[i];
@@ -303,13 +303,13 @@ static FILE *open_vector(const char *set, int port, const char *kind)
 static void write_stream(const char *set, int port, const struct port_stream *s)
 {
     struct bits v;
-    if (s->nreq > RECORDS_MAX || s->nbst > RECORDS_MAX || s->nbeat > RECORDS_MAX) {
+    if (s->nrequest > RECORDS_MAX || s->nburst > RECORDS_MAX || s->nbeat > RECORDS_MAX) {
         fprintf(stderr, "amc_model: %s port %d has more than %d records\n", set, port, RECORDS_MAX);
         exit(1);
     }
     FILE *f = open_vector(set, port, "req");
-    for (int i = 0; i < s->nreq; i++) {
-        const struct request *r = &s->req[i];
+    for (int i = 0; i < s->nrequest; i++) {
+        const struct request *r = &s->request_list[i];
         bits_clear(&v, 576);
         bits_put(&v, 0, 8, r->gap);
         bits_put(&v, 8, 1, r->write);
@@ -326,8 +326,8 @@ static void write_stream(const char *set, int port, const struct port_stream *s)
     fclose(f);
 
     f = open_vector(set, port, "burst");
-    for (int i = 0; i < s->nbst; i++) {
-        const struct burst *b = &s->bst[i];
+    for (int i = 0; i < s->nburst; i++) {
+        const struct burst *b = &s->burst_list[i];
         bits_clear(&v, 608);
         bits_put(&v, 0, 1, b->write);
         bits_put(&v, 3, 1, 1);
@@ -413,8 +413,8 @@ static uint32_t lane_address(uint32_t burst, int word)
 
 static struct request *add_request(struct port_stream *s)
 {
-    s->req = grow(s->req, s->nreq, sizeof *s->req);
-    struct request *r = &s->req[s->nreq++];
+    s->request_list = grow(s->request_list, s->nrequest, sizeof *s->request_list);
+    struct request *r = &s->request_list[s->nrequest++];
     memset(r, 0, sizeof *r);
     r->tag = below(1024);
     for (int l = 0; l < LANES; l++)
@@ -500,8 +500,8 @@ static struct port_stream ports[PORTS];
 static void reset_ports(void)
 {
     for (int p = 0; p < PORTS; p++) {
-        free(ports[p].req);
-        free(ports[p].bst);
+        free(ports[p].request_list);
+        free(ports[p].burst_list);
         free(ports[p].beat);
         memset(&ports[p], 0, sizeof ports[p]);
     }
@@ -522,27 +522,27 @@ static void finish_set(const char *set, int loop, int whole)
     memory_init(&m);
     for (int p = 0; p < PORTS; p++) {
         struct port_stream *s = &ports[p];
-        for (int i = 0; i < s->nreq; i++)
-            execute(&m, s, &s->req[i], whole);
+        for (int i = 0; i < s->nrequest; i++)
+            execute(&m, s, &s->request_list[i], whole);
         if (loop) {
             int beats = s->nbeat;
             struct port_stream again = *s;
-            again.bst = NULL;
-            again.nbst = 0;
+            again.burst_list = NULL;
+            again.nburst = 0;
             again.beat = NULL;
             again.nbeat = 0;
             for (int i = 0; i < beats; i++) {
                 again.beat = grow(again.beat, again.nbeat, sizeof *again.beat);
                 again.beat[again.nbeat++] = s->beat[i];
             }
-            for (int i = 0; i < s->nreq; i++)
-                execute(&m, &again, &s->req[i], whole);
+            for (int i = 0; i < s->nrequest; i++)
+                execute(&m, &again, &s->request_list[i], whole);
             if (!same_beats(&again, beats, beats)) {
                 fprintf(stderr, "amc_model: %s port %d does not repeat\n", set, p);
                 exit(1);
             }
             free(again.beat);
-            free(again.bst);
+            free(again.burst_list);
         }
         write_stream(set, p, s);
     }
