@@ -20,6 +20,7 @@ module amc_arbiter #(
 
     genvar slice;
     integer step;
+    integer other;
 
     wire [3:0] head_valid;
     wire [3:0] head_write;
@@ -33,7 +34,8 @@ module amc_arbiter #(
     wire       any_grant;
     wire       any_read_grant;
     reg  [3:0] grant;
-    reg  [1:0] candidate;
+    reg  [1:0] rank [0:3];
+    reg  [3:0] ahead [0:3];
     reg  [1:0] last_grant;
     reg  [1:0] grant_index;
     reg  [6:0] free_entries;
@@ -48,13 +50,14 @@ module amc_arbiter #(
 
     // round robin, starting after the last slice granted
     always @(*) begin
-        grant = 4'd0;
-        for (step = 4; step >= 1; step = step - 1) begin
-            candidate = last_grant + step[1:0];
-            if (eligible[candidate] & skid_room) begin
-                grant = 4'd0;
-                grant[candidate] = 1'b1;
+        for (step = 0; step < 4; step = step + 1) begin
+            rank[step] = step[1:0] - last_grant - 2'd1;
+        end
+        for (step = 0; step < 4; step = step + 1) begin
+            for (other = 0; other < 4; other = other + 1) begin
+                ahead[step][other] = (rank[other] < rank[step]);
             end
+            grant[step] = skid_room & eligible[step] & ~|(eligible & ahead[step]);
         end
     end
 
