@@ -23,26 +23,35 @@ module amc_return_order (
     localparam WAIT_BITS = $clog2(SPACING + 2);
     localparam integer WAIT_AFTER_BYPASS = SPACING;
     localparam integer WAIT_AFTER_DRAIN = SPACING + 1;
+    localparam [0:0] DRAIN_AFTER_DRAIN = (SPACING + 1 <= 2);
+    localparam [0:0] DRAIN_AFTER_BYPASS = (SPACING <= 2);
+    localparam [0:0] BYPASS_AFTER_BYPASS = (SPACING <= 1);
     localparam [WAIT_BITS-1:0] WAIT_ONE = 1;
     localparam [WAIT_BITS-1:0] WAIT_TWO = 2;
 
     genvar slice;
     integer index;
-    integer step;
+    integer other;
 
     wire        allocate;
     reg  [1:0]  allocate_slice;
-    wire [5:0]  allocated_entry;
+    reg         appending;
+    reg  [3:0]  append_grant;
+    reg  [1:0]  append_slice;
+    reg  [5:0]  append_entry;
     wire        link;
     reg  [5:0]  link_tail;
     reg         link_queued;
     wire [5:0]  released_entry;
     wire [1:0]  released_slice;
+    reg  [5:0]  release_entry;
     wire [3:0]  drain_ready;
     wire [3:0]  bypass_ready;
+    wire [3:0]  bypass_grant;
     wire [23:0] heads;
     reg  [3:0]  drain_grant;
-    reg  [1:0]  candidate;
+    reg  [1:0]  rank [0:3];
+    reg  [3:0]  ahead [0:3];
     reg  [1:0]  last_drain;
     reg  [1:0]  drain_index;
     reg  [5:0]  drain_entry;
@@ -67,9 +76,9 @@ module amc_return_order (
     wire [3:0]  queued_nonzero;
     wire [23:0] tails;
 
-    // allocation on a read grant
+    // an entry leaves the free list on a read grant and joins its slice's
+    // queue and the fill order a cycle later, long before its burst returns
     assign allocate = |read_grant;
-    assign allocated_entry = free_list[free_read];
 
     always @(*) begin
         allocate_slice = 2'd0;
@@ -77,6 +86,20 @@ module amc_return_order (
             if (read_grant[index]) begin
                 allocate_slice = index[1:0];
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            appending <= 1'b0;
+            append_grant <= 4'd0;
+            append_slice <= 2'd0;
+            append_entry <= 6'd0;
+        end else begin
+            appending <= allocate;
+            append_grant <= read_grant;
+            append_slice <= allocate_slice;
+            append_entry <= free_list[free_read];
         end
     end
 
@@ -89,7 +112,7 @@ module amc_return_order (
             if (allocate) begin
                 free_read <= free_read + 6'd1;
             end
-            if (bus_load) begin
+            if (release_valid) begin
                 free_write <= free_write + 6'd1;
             end
         end
@@ -100,19 +123,19 @@ module amc_return_order (
             for (index = 0; index < ENTRIES; index = index + 1) begin
                 free_list[index] <= index[5:0];
             end
-        end else if (bus_load) begin
-            free_list[free_write] <= released_entry;
+        end else if (release_valid) begin
+            free_list[free_write] <= release_entry;
         end
     end
 
     // captured bursts arrive in read grant order, because commands reach the
     // macro in grant order and it returns reads in command order
-    assign fill_arrival = {allocate_slice, allocated_entry};
+    assign fill_arrival = {append_slice, append_entry};
     assign fill_read_following = fill_read + 6'd1;
     assign fill_following = fill_list[fill_read_following];
 
     always @(posedge clk) begin
-        if (allocate) begin
+        if (appending) begin
             fill_list[fill_write] <= fill_arrival;
         end
     end
@@ -123,16 +146,16 @@ module amc_return_order (
             fill_read <= 6'd0;
             fill_count <= 7'd0;
         end else begin
-            if (allocate) begin
+            if (appending) begin
                 fill_write <= fill_write + 6'd1;
             end
             if (capture_valid) begin
                 fill_read <= fill_read_following;
             end
-            if (allocate & ~capture_valid) begin
+            if (appending & ~capture_valid) begin
                 fill_count <= fill_count + 7'd1;
             end
-            if (capture_valid & ~allocate) begin
+            if (capture_valid & ~appending) begin
                 fill_count <= fill_count - 7'd1;
             end
         end
@@ -144,15 +167,15 @@ module amc_return_order (
             fill_slice <= 2'd0;
         end else if (capture_valid) begin
             if (fill_count == 7'd1) begin
-                fill_entry <= allocated_entry;
-                fill_slice <= allocate_slice;
+                fill_entry <= append_entry;
+                fill_slice <= append_slice;
             end else begin
                 fill_entry <= fill_following[5:0];
                 fill_slice <= fill_following[7:6];
             end
         end else if (fill_count == 7'd0) begin
-            fill_entry <= allocated_entry;
-            fill_slice <= allocate_slice;
+            fill_entry <= append_entry;
+            fill_slice <= append_slice;
         end
     end
 
@@ -164,30 +187,31 @@ module amc_return_order (
         link_tail = 6'd0;
         link_queued = 1'b0;
         for (index = 0; index < 4; index = index + 1) begin
-            if (read_grant[index]) begin
+            if (append_grant[index]) begin
                 link_tail = tails[6*index +: 6];
                 link_queued = queued_nonzero[index];
             end
         end
     end
 
-    assign link = allocate & link_queued;
+    assign link = appending & link_queued;
 
     always @(posedge clk) begin
         if (link) begin
-            next_entry[link_tail] <= allocated_entry;
+            next_entry[link_tail] <= append_entry;
         end
     end
 
     // drain, round robin among slices with a filled head, a credit and spacing
     always @(*) begin
-        drain_grant = 4'd0;
-        for (step = 4; step >= 1; step = step - 1) begin
-            candidate = last_drain + step[1:0];
-            if (drain_ready[candidate]) begin
-                drain_grant = 4'd0;
-                drain_grant[candidate] = 1'b1;
+        for (index = 0; index < 4; index = index + 1) begin
+            rank[index] = index[1:0] - last_drain - 2'd1;
+        end
+        for (index = 0; index < 4; index = index + 1) begin
+            for (other = 0; other < 4; other = other + 1) begin
+                ahead[index][other] = (rank[other] < rank[index]);
             end
+            drain_grant[index] = drain_ready[index] & ~|(drain_ready & ahead[index]);
         end
     end
 
@@ -222,7 +246,7 @@ module amc_return_order (
 
     // a drained burst reaches the bus register the cycle after its buffer
     // read and takes that cycle's bus slot from a bypass
-    assign bypass = capture_valid & ~drain_pending & bypass_ready[fill_slice];
+    assign bypass = |bypass_grant;
 
     assign bus_load = drain_pending | bypass;
     assign bus_from_buffer = drain_pending;
@@ -234,58 +258,71 @@ module amc_return_order (
             bus_valid <= 4'd0;
             release_valid <= 1'b0;
             release_slice <= 2'd0;
+            release_entry <= 6'd0;
         end else begin
             bus_valid <= {4{bus_load}} & (4'd1 << released_slice);
             release_valid <= bus_load;
             release_slice <= released_slice;
+            release_entry <= released_entry;
         end
     end
 
     generate
         for (slice = 0; slice < 4; slice = slice + 1) begin : slices
-            wire                 allocate_here;
+            wire                 append_here;
             wire                 drain_here;
             wire                 bypass_here;
             wire                 fill_here;
             wire                 pop_here;
-            wire [5:0]           head_following;
+            wire [5:0]           second_following;
             reg  [5:0]           head;
+            reg  [5:0]           second;
             reg  [5:0]           tail;
             reg  [6:0]           queued;
             reg  [6:0]           filled;
             reg  [3:0]           credits;
             reg  [WAIT_BITS-1:0] wait_cycles;
+            reg                  filled_any;
+            reg                  credit_any;
+            reg                  drain_spaced;
+            reg                  bypass_spaced;
+            wire [WAIT_BITS-1:0] wait_following;
 
-            assign allocate_here = read_grant[slice];
+            assign append_here = append_grant[slice];
             assign drain_here = drain_grant[slice];
-            assign bypass_here = bypass & (fill_slice == slice);
-            assign fill_here = capture_valid & (fill_slice == slice) & ~bypass;
+            assign bypass_here = capture_valid & ~drain_pending & (fill_slice == slice) & bypass_ready[slice];
+            assign fill_here = capture_valid & (fill_slice == slice) & ~bypass_here;
             assign pop_here = drain_here | bypass_here;
-            assign head_following = next_entry[head];
+            assign second_following = next_entry[second];
+            assign bypass_grant[slice] = bypass_here;
 
-            // queue of entries in grant order
+            // queue of entries in grant order, its first two in registers so
+            // that a pop selects no linked entry through the decision
             always @(posedge clk) begin
                 if (reset) begin
                     head <= 6'd0;
+                    second <= 6'd0;
                     tail <= 6'd0;
                     queued <= 7'd0;
                 end else begin
-                    if (allocate_here) begin
-                        tail <= allocated_entry;
+                    if (append_here) begin
+                        tail <= append_entry;
                     end
                     if (pop_here) begin
-                        if (queued == 7'd1) begin
-                            head <= allocated_entry;
-                        end else begin
-                            head <= head_following;
+                        head <= (queued == 7'd1) ? append_entry : second;
+                        second <= (queued == 7'd2) ? append_entry : second_following;
+                    end else begin
+                        if (queued == 7'd0) begin
+                            head <= append_entry;
                         end
-                    end else if (queued == 7'd0) begin
-                        head <= allocated_entry;
+                        if (queued == 7'd1) begin
+                            second <= append_entry;
+                        end
                     end
-                    if (allocate_here & ~pop_here) begin
+                    if (append_here & ~pop_here) begin
                         queued <= queued + 7'd1;
                     end
-                    if (pop_here & ~allocate_here) begin
+                    if (pop_here & ~append_here) begin
                         queued <= queued - 7'd1;
                     end
                 end
@@ -302,6 +339,20 @@ module amc_return_order (
                 end
             end
 
+            // the eligibility flags are formed for every case of fill, drain
+            // and bypass, and the decisions only select one
+            always @(posedge clk) begin
+                if (reset) begin
+                    filled_any <= 1'b0;
+                end else begin
+                    case ({fill_here, drain_here})
+                        2'b10: filled_any <= 1'b1;
+                        2'b01: filled_any <= (filled != 7'd1);
+                        default: filled_any <= (filled != 7'd0);
+                    endcase
+                end
+            end
+
             // return credits
             always @(posedge clk) begin
                 if (reset) begin
@@ -313,6 +364,20 @@ module amc_return_order (
                 end
             end
 
+            always @(posedge clk) begin
+                if (reset) begin
+                    credit_any <= 1'b1;
+                end else begin
+                    case ({pop_here, ret_credit[slice]})
+                        2'b10: credit_any <= (credits > 4'd1);
+                        2'b01: credit_any <= 1'b1;
+                        default: credit_any <= (credits != 4'd0);
+                    endcase
+                end
+            end
+
+            assign wait_following = (wait_cycles == {WAIT_BITS{1'b0}}) ? wait_cycles : wait_cycles - WAIT_ONE;
+
             // beat spacing is counted to the bus slot, which a bypass fills
             // one cycle after its decision and a drain two cycles after
             always @(posedge clk) begin
@@ -322,13 +387,29 @@ module amc_return_order (
                     wait_cycles <= WAIT_AFTER_DRAIN[WAIT_BITS-1:0];
                 end else if (bypass_here) begin
                     wait_cycles <= WAIT_AFTER_BYPASS[WAIT_BITS-1:0];
-                end else if (wait_cycles != {WAIT_BITS{1'b0}}) begin
-                    wait_cycles <= wait_cycles - WAIT_ONE;
+                end else begin
+                    wait_cycles <= wait_following;
                 end
             end
 
-            assign drain_ready[slice] = (filled != 7'd0) & (credits != 4'd0) & (wait_cycles <= WAIT_TWO);
-            assign bypass_ready[slice] = (filled == 7'd0) & (credits != 4'd0) & (wait_cycles <= WAIT_ONE);
+            always @(posedge clk) begin
+                if (reset) begin
+                    drain_spaced <= 1'b1;
+                    bypass_spaced <= 1'b1;
+                end else if (drain_here) begin
+                    drain_spaced <= DRAIN_AFTER_DRAIN;
+                    bypass_spaced <= 1'b0;
+                end else if (bypass_here) begin
+                    drain_spaced <= DRAIN_AFTER_BYPASS;
+                    bypass_spaced <= BYPASS_AFTER_BYPASS;
+                end else begin
+                    drain_spaced <= (wait_following <= WAIT_TWO);
+                    bypass_spaced <= (wait_following <= WAIT_ONE);
+                end
+            end
+
+            assign drain_ready[slice] = filled_any & credit_any & drain_spaced;
+            assign bypass_ready[slice] = ~filled_any & credit_any & bypass_spaced;
             assign queued_nonzero[slice] = (queued != 7'd0);
             assign heads[6*slice +: 6] = head;
             assign tails[6*slice +: 6] = tail;
