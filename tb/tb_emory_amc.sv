@@ -629,6 +629,7 @@ module tb_emory_amc;
   longint      ring_unsure_to = 1000000000;
   longint      ring_drop_from = -1;
   longint      ring_drop_to = -1;
+  longint      ring_either_edge = -1;
   longint      ring_first_handled = -1;
   longint      ring_release_edge = -1;
   logic [31:0] share_shadow [PORTS];
@@ -677,6 +678,8 @@ module tb_emory_amc;
     ring_got_flit[k] = ring_out_data;
     if (k >= ring_unsure_from && k <= ring_unsure_to) begin
       // reset edges whose outcome the specification leaves open
+    end else if (k == ring_either_edge && ring_out_valid === 1'b0) begin
+      // dropped or handled at start-up; the ring_reset run holds the node to one reading
     end else if (k >= ring_drop_from && k <= ring_drop_to) begin
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring flit sampled at ring edge %0d (release edge %0d) was forwarded, expected dropped",
@@ -951,7 +954,8 @@ module tb_emory_amc;
       flits.push_back(flit(OP_READ, 6'd0, REG_ID, 32'h0));
       flits.push_back(flit(OP_READ, 6'd2, REG_ID, 32'h0));
       ring_release_edge = ring_edge + 1;
-      ring_drop_to = ring_edge + 3;
+      ring_drop_to = ring_edge + 2;
+      ring_either_edge = ring_edge + 3;
       fork
         begin
           @(negedge ring_clk);
@@ -965,6 +969,7 @@ module tb_emory_amc;
       else if (ring_got_flit[edges[3]][47:46] !== OP_ERROR)
         fail("start-up: an access while the main domain is in reset was answered without error");
       ring_release_edge = -1;
+      ring_either_edge = -1;
     end
     ring_expect(OP_READ, REG_ID, 32'h0, OP_ERROR, 32'h0, "start-up, main domain in reset");
 
