@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 }
 foreach inst $macros {
     set box [$inst getBBox]
+    set macros [lrange $macros 1 end]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
         lappend macro_faults "[$inst getName] is [$inst getPlacementStatus]"
     }
@@ -78,7 +79,7 @@ foreach inst $macros {
     }
     foreach other $macros {
         set other_box [$other getBBox]
-        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
                 && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
             lappend macro_faults "[$inst getName] overlaps [$other getName]"
         }

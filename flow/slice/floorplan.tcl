@@ -150,7 +150,6 @@ foreach column $columns x $column_x {
     set y $column_y0
     foreach entry [lsort -integer -index 2 $column] {
         place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation MY -exact
-        [$block findInst [lindex $entry 0]] setPlacementStatus FIRM
         set y [expr {$y + $memory_height + $memory_gap}]
     }
 }

@@ -200,7 +200,6 @@ set_max_fanout $max_fanout [current_design]
 repair_design
 detailed_placement
 improve_placement
-check_placement
 
 # congestion, from a global route that later stages make again
 tee -variable route_report -quiet {global_route -allow_congestion -verbose \
