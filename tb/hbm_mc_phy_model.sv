@@ -85,6 +85,8 @@ module hbm_mc_phy (
 
   // input rules
   always @(posedge clk) begin
+    if (scan_pins_low && (rst_n !== 1'b0 || cmd_valid !== 1'b0))
+      $error("hbm_mc_phy: rst_n %b and cmd_valid %b while scan_mode is 1", rst_n, cmd_valid);
     if (checks_on) begin
       if ($isunknown(rst_n))
         $error("hbm_mc_phy: rst_n is unknown");

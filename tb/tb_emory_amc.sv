@@ -1408,6 +1408,16 @@ module tb_emory_amc;
     int skip;
     longint granted;
 
+    // scan mode holds the macro in reset with its command port idle
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_pins_low = 1;
+    wait_cycles(20);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    scan_pins_low = 0;
+    wait_cycles(10);
+
     load_set("directed_table", 0);
     for (int p = 0; p < PORTS; p++)
       rsp_mode[p] = p == 1 ? 1 : 0;
