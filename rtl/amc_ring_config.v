@@ -19,22 +19,20 @@ module amc_ring_config (
 
     genvar n;
 
-    wire requests_idle;
     wire apply;
     wire held_clk;
 
-    assign requests_idle = ~config_request_sync & ~snapshot_request_sync;
     assign apply = config_request_sync & ~config_ack & ~main_restarted;
     assign capture = snapshot_request_sync & ~snapshot_ack & ~main_restarted;
 
     // main restart, held until the ring has seen it so that a short reset is
-    // never missed. the requests must also be seen low, because their
-    // synchronizers may resolve a cycle later than the acknowledge and a
-    // request from before the reset would then be taken after it
+    // never missed. the ring drops its requests as it acknowledges, and this
+    // register keeps them blocked for one more cycle, which covers a request
+    // synchronizer that resolves a cycle later than the acknowledge
     always @(posedge clk) begin
         if (reset) begin
             main_restarted <= 1'b1;
-        end else if (main_restart_ack_sync & requests_idle) begin
+        end else if (main_restart_ack_sync) begin
             main_restarted <= 1'b0;
         end
     end
