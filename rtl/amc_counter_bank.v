@@ -40,9 +40,8 @@ module amc_counter_bank (
     end
 
     // counters
-    // each counter is split into halves, and the carry into the upper half
-    // comes from a register that holds whether the lower half is all ones,
-    // which keeps the 32-bit increment out of one clk cycle
+    // the carry into the upper half comes from a register that holds whether
+    // the lower half is all ones, so no clk cycle holds a 32-bit increment
     generate
         for (i = 0; i < 18; i = i + 1) begin : g_counter
             reg  [15:0] low;

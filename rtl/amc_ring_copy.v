@@ -15,8 +15,8 @@ module amc_ring_copy (
     genvar n;
     genvar i;
 
-    // configuration copy, written at once by the ring or reloaded from the
-    // main domain; no reset, because it is read only while marked valid
+    // configuration copy
+    // it has no reset, because it is read only while marked valid
     generate
         for (n = 0; n < 4; n = n + 1) begin : g_share
             wire       share_write;
