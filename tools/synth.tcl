@@ -54,7 +54,9 @@ if {$level eq "emory_amc"} {
 
 flow_source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-read_sdc $sdc_file
+
+# the constraints source their neighbours and the sign-off helper for port budgets
+read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
 
 # the first layouts lost about 10% of the period on the sort stages that the
 # estimate had met exactly, so paths between registers get 5% more here
@@ -77,7 +79,7 @@ report_checks -path_count 10 > $report_dir/synth.checks.rpt
 report_estimate > $report_dir/synth.estimate.rpt
 
 # counts by kind and threshold
-set counts [dict create cells 0 logic 0 flops 0 memories 0 clock_gates 0 RVT 0 LVT 0 SLVT 0]
+set counts [dict create cells 0 logic 0 flops 0 memories 0 clock_gates 0 blocks 0 RVT 0 LVT 0 SLVT 0]
 set usage [open $report_dir/synth.cells.rpt]
 foreach line [split [read $usage] \n] {
     if {![regexp {^\s+(\d+)\s+[\d.]+\s+(\S+)$} $line -> count cell] || $cell eq "cells"} {
@@ -90,6 +92,8 @@ foreach line [split [read $usage] \n] {
         dict incr counts flops $count
     } elseif {[regexp {^ICG} $cell]} {
         dict incr counts clock_gates $count
+    } elseif {![regexp {_ASAP7_75t_} $cell]} {
+        dict incr counts blocks $count
     } else {
         dict incr counts logic $count
     }
