@@ -5,6 +5,7 @@ FLOW_OUT ?= build/flow
 RTL_DIR ?= rtl
 
 amc_slice_SDC ?= constraints/amc_slice_flow.sdc
+amc_slice_SDC_FILES = $(sort $(wildcard $(dir $(amc_slice_SDC))amc_slice_*.sdc) $(amc_slice_SDC))
 amc_slice_SCRIPTS := flow/slice
 amc_slice_RTL = $(filter-out $(RTL_DIR)/hbm_mc_phy.v,$(wildcard $(RTL_DIR)/*.v))
 amc_slice_CLOCKS := 'clk'
@@ -31,12 +32,12 @@ eqcheck-slice: $(SLICE)/eqcheck/reference.v $(SLICE)/eqcheck/synth.pass $(SLICE)
 # Each stage hangs on a stamp that holds the checksums of its inputs. The stamp
 # is rewritten only when one of them changes, so a stage is redone when its
 # inputs differ, not when they are merely newer.
-$(SLICE)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) $(amc_slice_SDC) tools/synth.tcl FORCE
-$(SLICE)/floorplan.inputs: $(SLICE)/1_synth.v $(amc_slice_SDC) $(amc_slice_SCRIPTS)/config.tcl \
+$(SLICE)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) $(amc_slice_SDC_FILES) tools/synth.tcl FORCE
+$(SLICE)/floorplan.inputs: $(SLICE)/1_synth.v $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) FORCE
-$(SLICE)/scan.inputs: $(SLICE)/2_floorplan.def $(amc_slice_SDC) $(amc_slice_SCRIPTS)/config.tcl \
+$(SLICE)/scan.inputs: $(SLICE)/2_floorplan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/scan.tcl $(FLOW_COMMON) FORCE
-$(SLICE)/place.inputs: $(SLICE)/3_scan.def $(amc_slice_SDC) $(amc_slice_SCRIPTS)/config.tcl \
+$(SLICE)/place.inputs: $(SLICE)/3_scan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/place.tcl $(FLOW_COMMON) FORCE
 
 %.inputs:

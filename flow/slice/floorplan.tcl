@@ -194,7 +194,6 @@ pdngen
 
 write_db $build_dir/2_floorplan.odb
 write_def $build_dir/2_floorplan.def
-write_sdc $build_dir/2_floorplan.sdc
 
 set stage floorplan
 set cells_placed 0
