@@ -280,6 +280,7 @@ module tb_emory_amc;
   task automatic load_set(string set, bit whole);
     int total;
     total = 0;
+    take_commands();
     set_name = set;
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < REQUEST_MAX; i++)
@@ -505,6 +506,12 @@ module tb_emory_amc;
     end
   endfunction
 
+  // the macro model may log a command after this process ran at the same edge, so the queue is drained again before expectations change
+  function automatic void take_commands();
+    while (commands.size() > 0)
+      take_command(commands.pop_front());
+  endfunction
+
   // checkers at the clock edge
   always @(posedge clk) begin
     cycle++;
@@ -565,7 +572,8 @@ module tb_emory_amc;
             check_beat(p, beat_mem[p * BEAT_MAX + beat_next[p] % beat_count[p]]);
             beat_next[p]++;
           end
-          counted_beats[p]++;
+          if (!in_reset_check)
+            counted_beats[p]++;
           total_beats[p]++;
           if (rsp_last[p])
             lasts_received[p]++;
@@ -579,8 +587,7 @@ module tb_emory_amc;
         fail($sformatf("port %0d: ready %b, valid %b while the main domain is in reset", p, req_ready[p], rsp_valid[p]));
     end
 
-    while (commands.size() > 0)
-      take_command(commands.pop_front());
+    take_commands();
 
     while (returns.size() > 0) begin
       return_t r;
@@ -625,10 +632,10 @@ module tb_emory_amc;
   logic [47:0] ring_in_flit_at  [longint];
   int          ring_ids = 0;
   bit          ring_background = 1;
-  longint      ring_unsure_from = 0;
+  longint      ring_unsure_from = -1000;
   longint      ring_unsure_to = 1000000000;
   longint      ring_drop_from = -1;
-  longint      ring_drop_to = -1;
+  longint      ring_drop_to = -2;
   longint      ring_either_edge = -1;
   longint      ring_first_handled = -1;
   longint      ring_release_edge = -1;
@@ -837,6 +844,7 @@ module tb_emory_amc;
     in_reset_check = 1;
     no_commands_from = cycle + 1;
     no_commands_to = 1000000000;
+    take_commands();
     for (int p = 0; p < PORTS; p++) begin
       driver_on[p] = 0;
       burst_next[p] = 0;
@@ -930,7 +938,7 @@ module tb_emory_amc;
     int waited;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    ring_unsure_from = 0;
+    ring_unsure_from = -1000;
     ring_unsure_to = 1000000000;
     repeat (10) @(posedge clk);
     checks_on = 1;
