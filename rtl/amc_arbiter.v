@@ -9,6 +9,7 @@ module amc_arbiter #(
     input  wire        command_accepted,
     input  wire        release_valid,
     input  wire [1:0]  release_slice,
+    input  wire [3:0]  backlog,
     output reg  [3:0]  bst_grant,
     output reg  [3:0]  evt_read_grant,
     output reg  [3:0]  evt_write_grant,
@@ -16,6 +17,7 @@ module amc_arbiter #(
 );
 
     localparam [6:0] BUFFER_ENTRIES = 7'd64;
+    localparam [6:0] BACKLOG_RESERVE = 7'd16;
     localparam [3:0] SKID_CREDITS = SKID_DEPTH;
 
     genvar slice;
@@ -40,11 +42,12 @@ module amc_arbiter #(
     reg  [1:0] grant_index;
     reg  [6:0] free_entries;
     reg        buffer_room;
+    reg        buffer_open;
     reg  [3:0] skid_credits;
     reg        skid_room;
 
     // eligibility of each slice's oldest burst
-    assign read_room = {4{buffer_room}} & share_room;
+    assign read_room = {4{buffer_room}} & share_room & ({4{buffer_open}} | ~backlog);
     assign eligible = head_valid & (head_write | read_room);
     assign blocked = head_valid & ~head_write & ~read_room;
 
@@ -120,6 +123,23 @@ module amc_arbiter #(
                 2'b10: buffer_room <= (free_entries > 7'd1);
                 2'b01: buffer_room <= 1'b1;
                 default: buffer_room <= (free_entries != 7'd0);
+            endcase
+        end
+    end
+
+    // A slice whose captured bursts wait in the buffer, behind a stalled or
+    // slow return link, takes a new entry only while more than the reserve
+    // is free. Two or three stalled links within their shares could
+    // otherwise fill the buffer and stop the reads, and the writes queued
+    // behind them, of the slices that still drain.
+    always @(posedge clk) begin
+        if (reset) begin
+            buffer_open <= 1'b1;
+        end else begin
+            case ({any_read_grant, release_valid})
+                2'b10: buffer_open <= (free_entries > BACKLOG_RESERVE + 7'd1);
+                2'b01: buffer_open <= (free_entries >= BACKLOG_RESERVE);
+                default: buffer_open <= (free_entries > BACKLOG_RESERVE);
             endcase
         end
     end
