@@ -78,7 +78,7 @@ module emory_amc (
     reg           reset_spine;
     reg           reset_ring;
     reg           phy_reset_n;
-    reg  [3:0]    slice_reset_n;
+    wire          slice_reset_n;
     wire [3:0]    bst_want;
     wire [3:0]    bst_want_write;
     wire [3:0]    bst_grant;
@@ -137,14 +137,22 @@ module emory_amc (
         reset_hub <= reset_sync;
         reset_spine <= reset_sync;
         reset_ring <= reset_sync;
-        phy_reset_n <= ~reset_sync;
-        slice_reset_n <= {4{~reset_sync}};
+    end
+
+    // each slice registers its rst_n pin, which makes that register its
+    // distribution stage, so every main-domain register resets on one edge
+    assign slice_reset_n = ~reset_sync;
+
+    // the macro's reset follows the hub's by one edge, so cmd_valid is
+    // already low when rst_n falls
+    always @(posedge clk) begin
+        phy_reset_n <= ~reset_hub;
     end
 
     // slices
     amc_slice u_slice0 (
         .clk            (clk),
-        .rst_n          (slice_reset_n[0]),
+        .rst_n          (slice_reset_n),
         .req_valid      (req0_valid),
         .req_ready      (req0_ready),
         .req_write      (req0_write),
@@ -179,7 +187,7 @@ module emory_amc (
 
     amc_slice u_slice1 (
         .clk            (clk),
-        .rst_n          (slice_reset_n[1]),
+        .rst_n          (slice_reset_n),
         .req_valid      (req1_valid),
         .req_ready      (req1_ready),
         .req_write      (req1_write),
@@ -214,7 +222,7 @@ module emory_amc (
 
     amc_slice u_slice2 (
         .clk            (clk),
-        .rst_n          (slice_reset_n[2]),
+        .rst_n          (slice_reset_n),
         .req_valid      (req2_valid),
         .req_ready      (req2_ready),
         .req_write      (req2_write),
@@ -249,7 +257,7 @@ module emory_amc (
 
     amc_slice u_slice3 (
         .clk            (clk),
-        .rst_n          (slice_reset_n[3]),
+        .rst_n          (slice_reset_n),
         .req_valid      (req3_valid),
         .req_ready      (req3_ready),
         .req_write      (req3_write),
