@@ -127,11 +127,10 @@ module amc_arbiter #(
         end
     end
 
-    // A slice whose captured bursts wait in the buffer, behind a stalled or
+    // a slice whose returned bursts wait in the buffer, behind a stalled or
     // slow return link, takes a new entry only while more than the reserve
-    // is free. Two or three stalled links within their shares could
-    // otherwise fill the buffer and stop the reads, and the writes queued
-    // behind them, of the slices that still drain.
+    // is free, because two stalled links within their shares could otherwise
+    // fill the buffer and stop the slices that still drain
     always @(posedge clk) begin
         if (reset) begin
             buffer_open <= 1'b1;
