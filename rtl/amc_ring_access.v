@@ -19,8 +19,8 @@ module amc_ring_access (
 
     localparam [31:0] IDENTITY = 32'h414D4301;
 
-    reg         in_valid;
-    reg  [47:0] in_data;
+    wire        in_valid;
+    wire [47:0] in_data;
 
     wire [1:0]  op;
     wire [5:0]  hops;
@@ -47,16 +47,10 @@ module amc_ring_access (
     wire [1:0]  answer_op;
     wire [31:0] answer_data;
 
-    // input flit register
-    always @(posedge ring_clk) begin
-        if (ring_reset) begin
-            in_valid <= 1'b0;
-            in_data <= 48'd0;
-        end else begin
-            in_valid <= ring_in_valid;
-            in_data <= ring_in_data;
-        end
-    end
+    // the flit is decoded straight from the pins, so the output register is
+    // the node's only stage and a flit leaves one ring_clk cycle after it arrives
+    assign in_valid = ring_in_valid;
+    assign in_data = ring_in_data;
 
     // flit fields
     assign op = in_data[47:46];
