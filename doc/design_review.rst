@@ -116,3 +116,8 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
      - All 842 of slice 3's link wires through the corridor and margin: the margin carries about 540 and the corridor about 325.
      - Slice 3's 565 request wires enter on the north edge east of slice 2's pins; only its 277 return wires use the notch's west edge.
      - top pin placement and global route; pin-side check
+   * - DR-21
+     - serious
+     - Links 0 and 2 stalled with the plan's shares of 48: the two slices take all 64 entries, the other ports' reads stop and their writes wait behind them. Found by the bench run ``rsp_stall`` on the first RTL.
+     - A slice that has returned bursts waiting in the buffer gets a new entry only while more than 16 are free. A lone stream and ports that drain are not affected.
+     - bench ``rsp_stall``; bench ``directed`` (share and buffer-full cases)

@@ -112,7 +112,8 @@ requests of two ports on the same address              the order at the macro is
 slices competing at the arbiter                        one burst a cycle is granted, round robin among eligible slices
 a read when the return buffer or the port's share      the port's oldest burst waits and the port's later bursts
 is full                                                wait behind it; other ports are not held
-the return link of a port stalled                      the port's reads hold their buffer entries, at most its share
+the return link of a port stalled                      the port's reads hold their buffer entries, at most its share,
+                                                       and 16 entries stay free for the other ports
 ``cmd_ready`` low                                      no burst is launched to the macro and none is lost
 =====================================================  ==========================================================
 
@@ -129,8 +130,9 @@ the return bus or the port's return link.
 Resets
 ------
 
-Each clock domain has its own reset. A reset is asserted and released through a synchronizer, so it takes effect
-two or three clock edges after the reset port changes.
+Each clock domain has its own reset. A reset is asserted and released through a two-flop synchronizer and then
+distributed through registers, so it takes effect on the top's registers three clock edges after the reset port
+changes and on the slices' registers no more than five edges after it.
 
 A reset of the main domain (``rst_n`` low) clears the slices, the arbiter, the return buffer state, the event
 counters and the configuration, and holds the macro's ``rst_n`` low. Requests accepted before it and all their
@@ -183,7 +185,7 @@ Address        Name          Access  Reset        Function
 =============  ============  ======  ===========  ==============================================================
 0x00           ``ID``        RO      0x414D4301   block identity and version
 0x04 to 0x07   ``SHARE0-3``  RW      48           [6:0] return buffer entries that slice 0 to 3 may hold
-0x08           ``SNAPSHOT``  WO      none         a write copies every counter into the snapshot
+0x08           ``SNAPSHOT``  WO      none         a write copies every counter into the snapshot; reads 0
 0x10 + 4N      ``REQS``      RO      0            requests accepted on port N
 0x11 + 4N      ``RDBURSTS``  RO      0            read bursts granted to slice N
 0x12 + 4N      ``WRBURSTS``  RO      0            write bursts granted to slice N
@@ -192,7 +194,8 @@ Address        Name          Access  Reset        Function
 0x21           ``BLOCKED``   RO      0            cycles with a read held back by the return buffer or a share
 =============  ============  ======  ===========  ==============================================================
 
-Counters are 32 bits wide and wrap. A snapshot copies all of them on one ``clk`` edge. A share of 0 stops the
+Counters are 32 bits wide and wrap, and count an event one cycle after it. A ``SHARE`` write takes data bits
+[6:0] and ignores the rest. A snapshot copies all of them on one ``clk`` edge. A share of 0 stops the
 slice's reads, and shares above 64 act as 64. A configuration write takes effect in the main domain within 10
 ``ring_clk`` cycles.
 
@@ -208,7 +211,10 @@ stitched.
 Macro pins
 ----------
 
-``hbm_mc_phy`` is instantiated as ``u_phy``. It executes commands and returns read data in command order.
+``hbm_mc_phy`` is instantiated as ``u_phy``. It executes commands and returns read data in command order. It
+takes a command on a rising edge at which ``cmd_valid`` and ``cmd_ready`` are both high. Because ``cmd_ready`` is
+registered before the hub uses it, a refused command is presented again later in its order, and ``cmd_valid`` can
+fall without a transfer.
 
 =================  =========  =====  ===========================================================
 Pin                Direction  Width  Function
@@ -259,7 +265,9 @@ Pin                  Direction  Width  Function
 The slice reports each burst as it enters its output queue with one cycle of ``bst_want``, and
 ``bst_want_write`` gives its type, so the top knows the type of every queued burst in queue order. The top
 grants a slice only a burst that it has reported and not yet granted, and grants a read only when the return
-buffer has a free entry and the slice holds fewer entries than its share. Each cycle of ``bst_grant`` launches
+buffer has a free entry and the slice holds fewer entries than its share. A slice that has returned bursts waiting
+in the buffer for its return link gets a new entry only while more than 16 entries are free, so that stalled return
+links always leave 16 entries to the ports that still drain. Each cycle of ``bst_grant`` launches
 exactly one burst, the oldest in the queue, which appears on ``bst_*`` exactly two cycles later (``bst_grant``
 high in cycle c gives ``bst_valid`` high in cycle c + 2). A read burst's tracker entry is written when it is
 launched. For a read ``bst_data`` and ``bst_mask`` are zero.
