@@ -35,8 +35,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $memory_area) / $target_utilization}]
 
-set site_width 0.054
-set row_height 0.27
+foreach lib [$db getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set memory [$db findMaster $memory_master]
 set memory_width [expr {[$memory getWidth] / double($dbu)}]
 set memory_height [expr {[$memory getHeight] / double($dbu)}]
@@ -74,9 +80,13 @@ proc bits {name width {from 0} {count 0}} {
     return $names
 }
 
-proc place_edge_pins {names edge x_from x_to layer y} {
-    set pitch 0.048
-    set offset 0.012
+proc place_edge_pins {names x_from x_to layer y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count spacing
+    set offset [expr {$origin / double($dbu)}]
+    set pitch [expr {$spacing / double($dbu)}]
     set step [expr {($x_to - $x_from) / [llength $names]}]
     set x [expr {$x_from + $step / 2}]
     foreach name $names {
@@ -98,7 +108,7 @@ set link_controls [concat req_valid req_ready req_write [bits req_mask 8] [bits 
     rsp_valid rsp_ready rsp_last [bits rsp_mask 8] [bits rsp_tag 10]]
 set north_pins [concat {*}[lrange $link_lanes 0 3] $link_controls {*}[lrange $link_lanes 4 7]]
 set band_from [expr {$core_x0 + $link_band_start * $core_width}]
-place_edge_pins $north_pins top $band_from [expr {$core_x1 - $pin_edge_margin}] $pin_layer $die_height
+place_edge_pins $north_pins $band_from [expr {$core_x1 - $pin_edge_margin}] $pin_layer $die_height
 
 # spine bytes interleaved as at the macro's pins, write byte, mask bit and read byte
 set spine_bytes {}
@@ -109,7 +119,7 @@ for {set byte 0} {$byte < 64} {incr byte} {
 set spine_controls [concat bst_want bst_want_write bst_grant bst_valid bst_write [bits bst_addr 26] \
     ret_valid ret_credit evt_request evt_beat rst_n clk scan_en [bits scan_in 4] [bits scan_out 4]]
 set south_pins [concat {*}[lrange $spine_bytes 0 31] $spine_controls {*}[lrange $spine_bytes 32 63]]
-place_edge_pins $south_pins bottom [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x1 - $pin_edge_margin}] $pin_layer 0
+place_edge_pins $south_pins [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x1 - $pin_edge_margin}] $pin_layer 0
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -124,7 +134,7 @@ if {[llength $unplaced] > 0} {
 # memories
 # a trial placement pulls each memory towards its logic and pins, and its
 # position then picks the memory's slot in the two columns on the west edge
-global_placement -density $place_density
+global_placement -density $place_density -random_seed $place_seed
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $memory_master} {
