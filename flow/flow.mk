@@ -11,9 +11,13 @@ amc_slice_RTL = $(filter-out $(RTL_DIR)/hbm_mc_phy.v,$(wildcard $(RTL_DIR)/*.v))
 amc_slice_CLOCKS := 'clk'
 SLICE := $(FLOW_OUT)/amc_slice
 
+emory_amc_SDC ?= constraints/emory_amc_flow.sdc
+emory_amc_SDC_FILES = $(sort $(wildcard $(dir $(emory_amc_SDC))emory_amc_*.sdc) $(emory_amc_SDC))
+TOP := $(FLOW_OUT)/emory_amc
+
 FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice ci-slice eqcheck-slice FORCE
+.PHONY: synth-slice floorplan-slice place-slice ci-slice eqcheck-slice synth-top FORCE
 
 synth-slice: $(SLICE)/1_synth.v
 
@@ -27,12 +31,16 @@ ci-slice: $(SLICE)/4_place.odb $(SLICE)/4_place.def
 		$(SLICE)/reports/floorplan.figures $(SLICE)/reports/place.figures
 	@echo "ci-slice: no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply"
 
+# the top, with the slices as black boxes until their timing view is written
+synth-top: $(TOP)/1_synth.v
+
 eqcheck-slice: $(SLICE)/eqcheck/reference.v $(SLICE)/eqcheck/synth.pass $(SLICE)/eqcheck/place.pass
 
 # Each stage hangs on a stamp that holds the checksums of its inputs. The stamp
 # is rewritten only when one of them changes, so a stage is redone when its
 # inputs differ, not when they are merely newer.
 $(SLICE)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) $(amc_slice_SDC_FILES) tools/synth.tcl FORCE
+$(TOP)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh views/*.lib) $(emory_amc_SDC_FILES) tools/synth.tcl FORCE
 $(SLICE)/floorplan.inputs: $(SLICE)/1_synth.v $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) FORCE
 $(SLICE)/scan.inputs: $(SLICE)/2_floorplan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
