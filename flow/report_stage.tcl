@@ -131,6 +131,9 @@ if {$cells_placed} {
     report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_base.setup_paths.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $report_base.hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_base.limits.rpt
+    set limits_file [open $report_base.limits.rpt]
+    dict set figures limit_violations [regexp -all {VIOLATED} [read $limits_file]]
+    close $limits_file
     set worst_file [open $report_base.worst.rpt w]
     foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
         puts $worst_file [format "%8.1f  %s  ->  %s" [get_property $path slack] \

@@ -139,7 +139,8 @@ close $chain_file
 # scan enable tree
 # the enable pins are split by halves, alternately across x and y, until each
 # group fits one buffer; each level of buffers is split the same way, with
-# fewer and stronger buffers above the leaves
+# fewer and stronger buffers above the leaves, up to one root buffer that the
+# port drives alone
 proc split_groups {items limit axis} {
     if {[llength $items] <= $limit} {
         return [list $items]
@@ -158,7 +159,7 @@ foreach iterm [$enable_net getITerms] {
 set level 0
 set fanout $scan_enable_leaf_fanout
 set master [$db findMaster $scan_enable_leaf_buffer]
-while {[llength $sinks] > $fanout} {
+while {[llength $sinks] > 1} {
     set drivers {}
     set group_index 0
     foreach group [split_groups $sinks $fanout 0] {
