@@ -74,7 +74,7 @@ $(FLOW_OUT)/%/eqcheck/place.pass: $(FLOW_OUT)/%/4_place.v $(FLOW_OUT)/%/eqcheck/
 	@rm -rf $(@D)/place $@
 	@mkdir -p $(@D)/place/in
 	@cp $(@D)/reference.v $(@D)/reference.v.boxes $(@D)/place/in/
-	cp -r $(FLOW_OUT)/$*/1_synth.stages $(@D)/place/in/stages
+	@cp -r $(FLOW_OUT)/$*/1_synth.stages $(@D)/place/in/stages
 	@$(STRIP_SCAN_OUT) $< > $(@D)/place/in/netlist.v
 	@$(EQUIV_JOB) > $(@D)/place/job.yaml
 	$(call flow_step,eqcheck_place,cd $$(realpath $(@D)/place) && $(EQUIV) --config job.yaml)
