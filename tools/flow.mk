@@ -48,10 +48,10 @@ $(FLOW_OUT)/%/reports/place.png: $(FLOW_OUT)/%/4_place.def flow/draw.tcl
 # The reference and the netlist lose scan_out, which the RTL ties low, and
 # scan_en is held at 0. The checker refuses links and inputs in its own
 # folder, so it runs in the real folder with the inputs one below.
-comma := ,
-empty :=
-space := $(empty) $(empty)
-EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(FLOW_LIBS),'$(lib)')))
+EQUIV_COMMA := ,
+EQUIV_EMPTY :=
+EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
+EQUIV_LIB_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(foreach lib,$(FLOW_LIBS),'$(lib)')))
 EQUIV_JOB = sed -e "s|@TOP@|$*|" -e "s|@CLOCKS@|$($*_CLOCKS)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml
 STRIP_SCAN_OUT = perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput(\s+\[\d+:0\]\s+)scan_out\s*;/wire$$1scan_out;/'
 
