@@ -9,43 +9,43 @@ amc_slice_SDC_FILES = $(sort $(wildcard $(dir $(amc_slice_SDC))amc_slice_*.sdc) 
 amc_slice_SCRIPTS := flow/slice
 amc_slice_RTL = $(filter-out $(RTL_DIR)/hbm_mc_phy.v,$(wildcard $(RTL_DIR)/*.v))
 amc_slice_CLOCKS := 'clk'
-SLICE := $(FLOW_OUT)/amc_slice
+FLOW_SLICE := $(FLOW_OUT)/amc_slice
 
 emory_amc_SDC ?= constraints/emory_amc_flow.sdc
 emory_amc_SDC_FILES = $(sort $(wildcard $(dir $(emory_amc_SDC))emory_amc_*.sdc) $(emory_amc_SDC))
-TOP := $(FLOW_OUT)/emory_amc
+FLOW_TOP := $(FLOW_OUT)/emory_amc
 
 FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl
 
 .PHONY: synth-slice floorplan-slice place-slice ci-slice eqcheck-slice synth-top FORCE
 
-synth-slice: $(SLICE)/1_synth.v
+synth-slice: $(FLOW_SLICE)/1_synth.v
 
-floorplan-slice: $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.def $(SLICE)/reports/floorplan.png
+floorplan-slice: $(FLOW_SLICE)/2_floorplan.odb $(FLOW_SLICE)/2_floorplan.def $(FLOW_SLICE)/reports/floorplan.png
 
-place-slice: $(SLICE)/4_place.odb $(SLICE)/4_place.def $(SLICE)/4_place.v $(SLICE)/reports/place.png
+place-slice: $(FLOW_SLICE)/4_place.odb $(FLOW_SLICE)/4_place.def $(FLOW_SLICE)/4_place.v $(FLOW_SLICE)/reports/place.png
 
 # the faults that stop continuous integration are the figures named *faults
-ci-slice: $(SLICE)/4_place.odb $(SLICE)/4_place.def
+ci-slice: $(FLOW_SLICE)/4_place.odb $(FLOW_SLICE)/4_place.def
 	@awk '$$1 ~ /faults$$/ && $$2 != 0 { print FILENAME ": " $$0; failed = 1 } END { exit failed }' \
-		$(SLICE)/reports/floorplan.figures $(SLICE)/reports/place.figures
+		$(FLOW_SLICE)/reports/floorplan.figures $(FLOW_SLICE)/reports/place.figures
 	@echo "ci-slice: no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply"
 
 # the top, with the slices as black boxes until their timing view is written
-synth-top: $(TOP)/1_synth.v
+synth-top: $(FLOW_TOP)/1_synth.v
 
-eqcheck-slice: $(SLICE)/eqcheck/reference.v $(SLICE)/eqcheck/synth.pass $(SLICE)/eqcheck/place.pass
+eqcheck-slice: $(FLOW_SLICE)/eqcheck/reference.v $(FLOW_SLICE)/eqcheck/synth.pass $(FLOW_SLICE)/eqcheck/place.pass
 
 # Each stage hangs on a stamp that holds the checksums of its inputs. The stamp
 # is rewritten only when one of them changes, so a stage is redone when its
 # inputs differ, not when they are merely newer.
-$(SLICE)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) $(amc_slice_SDC_FILES) tools/synth.tcl FORCE
-$(TOP)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh views/*.lib) $(emory_amc_SDC_FILES) tools/synth.tcl FORCE
-$(SLICE)/floorplan.inputs: $(SLICE)/1_synth.v $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
+$(FLOW_SLICE)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) $(amc_slice_SDC_FILES) tools/synth.tcl FORCE
+$(FLOW_TOP)/synth.inputs: $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh views/*.lib) $(emory_amc_SDC_FILES) tools/synth.tcl FORCE
+$(FLOW_SLICE)/floorplan.inputs: $(FLOW_SLICE)/1_synth.v $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) FORCE
-$(SLICE)/scan.inputs: $(SLICE)/2_floorplan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
+$(FLOW_SLICE)/scan.inputs: $(FLOW_SLICE)/2_floorplan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/scan.tcl $(FLOW_COMMON) FORCE
-$(SLICE)/place.inputs: $(SLICE)/3_scan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
+$(FLOW_SLICE)/place.inputs: $(FLOW_SLICE)/3_scan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/place.tcl $(FLOW_COMMON) FORCE
 
 %.inputs:
