@@ -26,6 +26,7 @@ package amc_tb_pkg;
   bit stall_pattern_on = 1;
   bit force_stall = 0;
   bit scan_pins_low = 0;
+  int latency_override = 0;
 
   function automatic logic [31:0] initial_word(logic [29:0] word);
     logic [31:0] x;

@@ -113,10 +113,11 @@ module hbm_mc_phy (
 
     // cycle counts rising edges from 1, as the bench does
     cycle++;
-    if (!cmd_ready)
+    if (!cmd_ready && checks_on)
       stall_cycles++;
 
-    if (rst_n !== 1'b1) begin
+    // nothing is executed before the bench has seen the reset act
+    if (rst_n !== 1'b1 || !checks_on) begin
       pending.delete();
       outstanding = 0;
       rd_valid <= 1'b0;
@@ -137,13 +138,15 @@ module hbm_mc_phy (
               value[8 * k +: 8] = wr_data[8 * k +: 8];
           memory[cmd_addr] = value;
         end else begin
-          pending.push_back('{due: cycle + latency, index: accepted, data: value});
+          pending.push_back('{due: cycle + (latency_override >= 2 ? latency_override : latency), index: accepted,
+                              data: value});
           outstanding++;
         end
         accepted++;
       end
 
-      if (pending.size() > 0 && pending[0].due == cycle + 1) begin
+      // a shorter latency set while reads are pending still returns them in order
+      if (pending.size() > 0 && pending[0].due <= cycle + 1) begin
         rd_valid <= 1'b1;
         rd_data <= pending[0].data;
         returns.push_back('{index: pending[0].index, cycle: cycle + 1});

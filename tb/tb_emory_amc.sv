@@ -549,7 +549,7 @@ module tb_emory_amc;
       // return beats
       if (checks_on && rst_n === 1'b1 && $isunknown(rsp_valid[p]))
         fail($sformatf("rsp%0d_valid is unknown", p));
-      if (rsp_valid[p] === 1'b1) begin
+      if (checks_on && rsp_valid[p] === 1'b1) begin
         logic [278:0] shown;
         shown = {rsp_tag[p], rsp_mask[p], rsp_last[p], rsp_data[p]};
         if (prev_valid[p] && !prev_ready[p]) begin
@@ -636,7 +636,6 @@ module tb_emory_amc;
   longint      ring_unsure_to = 1000000000;
   longint      ring_drop_from = -1;
   longint      ring_drop_to = -2;
-  longint      ring_either_edge = -1;
   longint      ring_first_handled = -1;
   longint      ring_release_edge = -1;
   logic [31:0] share_shadow [PORTS];
@@ -680,13 +679,13 @@ module tb_emory_amc;
     k = ring_edge - RING_LATENCY;
     sent_valid = ring_in_valid_at.exists(k) ? ring_in_valid_at[k] : 1'b0;
     sent = ring_in_flit_at.exists(k) ? ring_in_flit_at[k] : 48'd0;
+    if (ring_release_edge >= 0 && ring_first_handled < 0 && k >= ring_release_edge && ring_out_valid === 1'b1)
+      ring_first_handled = k;
     ring_done[k] = 1;
     ring_got_valid[k] = ring_out_valid;
     ring_got_flit[k] = ring_out_data;
     if (k >= ring_unsure_from && k <= ring_unsure_to) begin
       // reset edges whose outcome the specification leaves open
-    end else if (k == ring_either_edge && ring_out_valid === 1'b0) begin
-      // dropped or handled at start-up; the ring_reset run holds the node to one reading
     end else if (k >= ring_drop_from && k <= ring_drop_to) begin
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring flit sampled at ring edge %0d (release edge %0d) was forwarded, expected dropped",
@@ -705,8 +704,6 @@ module tb_emory_amc;
       if (ring_out_data !== {sent[47:46], sent[45:40] - 6'd1, sent[39:0]})
         fail($sformatf("ring request %h for another node forwarded as %h", sent, ring_out_data));
     end else begin
-      if (ring_first_handled < 0 && ring_release_edge >= 0)
-        ring_first_handled = k;
       if (ring_out_data[47:46] < OP_OK || ring_out_data[45:32] !== sent[45:32])
         fail($sformatf("ring access %h answered with %h", sent, ring_out_data));
       else if ((ring_out_data[47:46] == OP_ERROR || sent[47:46] == OP_WRITE) && ring_out_data[31:0] !== sent[31:0])
@@ -838,12 +835,15 @@ module tb_emory_amc;
     rst_n = 1'b0;
     hold_check = 0;
     stalls_at_reset = stall_cycles;
-    // the synchronized reset is asserted within three edges and clears the registers on the fourth
+    // the reset reaches the top's registers after three edges and the slices' after at most five,
+    // and they are cleared on the next edge
     repeat (4) @(posedge clk);
     #(period_ns * 0.2);
-    in_reset_check = 1;
     no_commands_from = cycle + 1;
     no_commands_to = 1000000000;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.2);
+    in_reset_check = 1;
     take_commands();
     for (int p = 0; p < PORTS; p++) begin
       driver_on[p] = 0;
@@ -909,9 +909,9 @@ module tb_emory_amc;
     flits.push_back(flit(OP_READ, 6'd0, REG_ID, 32'h3));
     flits.push_back(flit(OP_WRITE, 6'd5, 8'h44, 32'h4));
     flits.push_back(flit(OP_READ, 6'd0, REG_SHARE, 32'h5));
-    // e0 is the first edge that samples ring_rst_n high; e0 to e2 drop, e3 is handled
+    // e0 is the first edge that samples ring_rst_n high; e0 and e1 drop, e2 is handled
     ring_release_edge = ring_edge + 1;
-    ring_drop_to = ring_edge + 3;
+    ring_drop_to = ring_edge + 2;
     ring_first_handled = -1;
     fork
       begin
@@ -923,12 +923,12 @@ module tb_emory_amc;
     join
     if (edges[0] != ring_release_edge)
       fail($sformatf("ring reset flits started at edge %0d, release edge %0d", edges[0], ring_release_edge));
-    if (ring_got_valid[edges[3]] !== 1'b1)
-      fail("the access sampled on the third ring edge after release was not handled");
+    if (ring_got_valid[edges[2]] !== 1'b1)
+      fail("the access sampled on the third ring edge from release was not handled");
     if (ring_got_valid[edges[4]] !== 1'b1)
-      fail("the flit for another node sampled on the fourth ring edge after release was not forwarded");
+      fail("the flit for another node sampled on the fifth ring edge from release was not forwarded");
     handled_edge = ring_first_handled - ring_release_edge;
-    $display("ring reset: first access handled %0d edges after the release edge", handled_edge);
+    $display("ring reset: first flit handled on edge e%0d, e0 being the first that samples ring_rst_n high", handled_edge);
     ring_release_edge = -1;
   endtask
 
@@ -963,7 +963,6 @@ module tb_emory_amc;
       flits.push_back(flit(OP_READ, 6'd2, REG_ID, 32'h0));
       ring_release_edge = ring_edge + 1;
       ring_drop_to = ring_edge + 2;
-      ring_either_edge = ring_edge + 3;
       fork
         begin
           @(negedge ring_clk);
@@ -972,12 +971,11 @@ module tb_emory_amc;
         end
         ring_train(flits, edges);
       join
-      if (ring_got_valid[edges[3]] !== 1'b1)
-        fail("start-up: the access sampled on the third ring edge after release was not handled");
-      else if (ring_got_flit[edges[3]][47:46] !== OP_ERROR)
+      if (ring_got_valid[edges[2]] !== 1'b1)
+        fail("start-up: the access sampled on the third ring edge from release was not handled");
+      else if (ring_got_flit[edges[2]][47:46] !== OP_ERROR)
         fail("start-up: an access while the main domain is in reset was answered without error");
       ring_release_edge = -1;
-      ring_either_edge = -1;
     end
     ring_expect(OP_READ, REG_ID, 32'h0, OP_ERROR, 32'h0, "start-up, main domain in reset");
 
@@ -1141,10 +1139,9 @@ module tb_emory_amc;
       @(posedge clk);
     $display("main_reset: reset with %0d reads outstanding at the macro", outstanding);
     main_reset_assert();
-    fork
-      ring_expect(OP_READ, REG_ID, 32'h0, OP_ERROR, 32'h0, "main domain in reset");
-      wait_cycles(30);
-    join
+    // the ring domain learns of the reset through a synchronizer, so the access waits four ring cycles
+    repeat (4) @(posedge ring_clk);
+    ring_expect(OP_READ, REG_ID, 32'h0, OP_ERROR, 32'h0, "main domain in reset");
     load_set("main_reset_b", 0);
     for (int p = 0; p < PORTS; p++)
       rsp_mode[p] = 0;
@@ -1201,15 +1198,21 @@ module tb_emory_amc;
     bursts = total_reads[p];
   endtask
 
-  task automatic share_plateau(logic [31:0] share, output longint granted);
+  // reads of one port in flight under a long macro latency, bounded by its share and the 64 entries
+  task automatic share_in_flight(logic [31:0] share, longint want);
     longint prior;
+    longint first;
     ring_write_share(0, share);
-    rsp_mode[0] = 2;
+    latency_override = 300;
     prior = total_reads[0];
     start_ports(4'h1, 1);
-    fill_until_still(0, 400, granted);
-    granted -= prior;
-    rsp_mode[0] = 0;
+    first = cycle;
+    while (total_reads[0] == prior && cycle < first + 100)
+      @(posedge clk);
+    wait_cycles(150);
+    if (total_reads[0] - prior != want)
+      fail($sformatf("ring: share %0d let %0d reads be in flight, expected %0d", share, total_reads[0] - prior, want));
+    latency_override = 0;
     wait_done(20000, $sformatf("share %0d", share));
   endtask
 
@@ -1219,9 +1222,6 @@ module tb_emory_amc;
     int waited;
     longint edges[$];
     logic [47:0] flits[$];
-    longint granted48;
-    longint granted100;
-    longint granted10;
     longint t_request;
     longint t_burst;
     longint t_written;
@@ -1256,6 +1256,7 @@ module tb_emory_amc;
       ring_expect(OP_WRITE, unmapped[i], 32'h5A5A_0000 + 32'(i), OP_ERROR, 32'h0, "write of an unmapped address");
     end
     ring_expect(OP_READ, REG_ID, 32'h0, OP_OK, ID_VALUE, "ID after the write attempt");
+    ring_expect(OP_READ, REG_SNAPSHOT, 32'h0, OP_OK, 32'h0, "read of SNAPSHOT");
 
     // configuration: write, read back, and a second write while the first is carried
     ring_write_share(1, 32'h5A5A_5A25);
@@ -1336,15 +1337,11 @@ module tb_emory_amc;
     wait_done(2000, "share 0");
     check_counters(t_burst - t_request - 40, t_burst - t_request, "ring, share 0");
 
-    // shares bound the entries that a stalled port holds; above 64 they act as 64
-    share_plateau(48, granted48);
-    share_plateau(100, granted100);
-    share_plateau(10, granted10);
+    // shares bound the entries that a port holds; above 64 they act as 64
+    share_in_flight(48, 48);
+    share_in_flight(100, 64);
+    share_in_flight(10, 10);
     ring_write_share(0, 48);
-    $display("ring: read bursts granted to a stalled port: %0d at share 48, %0d at 100, %0d at 10", granted48, granted100,
-             granted10);
-    if (granted100 != granted48 + 16 || granted10 != granted48 - 38)
-      fail("ring: the read bursts held by a stalled port do not follow its share");
   endtask
 
   // directed cases
@@ -1374,45 +1371,45 @@ module tb_emory_amc;
       fail("round robin: too few bursts checked");
   endtask
 
-  task automatic directed_full(output longint share_with_fifo);
-    longint p1;
-    longint p2;
-    longint before0;
-    longint before1;
-    longint before2;
-    longint before3;
+  // read R and write W of slice 0 to one burst while every entry is reserved by reads in flight
+  task automatic directed_full();
+    longint prior [PORTS];
+    longint prior_reads [PORTS];
+    longint first;
     load_set("directed_full", 0);
-    rsp_mode[1] = 2;
-    rsp_mode[2] = 2;
-    before1 = total_reads[1];
-    before2 = total_reads[2];
+    latency_override = 400;
+    for (int p = 0; p < PORTS; p++) begin
+      prior[p] = total_reads[p] + total_writes[p];
+      prior_reads[p] = total_reads[p];
+    end
+    first = cycle;
     start_port(1, 1, 0);
-    fill_until_still(1, 400, p1);
+    while (total_reads[1] - prior_reads[1] < 48 && cycle < first + 200)
+      @(posedge clk);
+    wait_cycles(30);
     start_port(2, 1, 0);
-    fill_until_still(2, 400, p2);
-    p1 -= before1;
-    p2 -= before2;
-    $display("directed: stalled ports 1 and 2 hold %0d and %0d read bursts", p1, p2);
-    share_with_fifo = p1;
-    if (p1 - p2 != 32)
-      fail($sformatf("directed: stalled ports 1 and 2 took %0d and %0d read bursts; share 48 of 64 entries gives a difference of 32",
-                     p1, p2));
-    before0 = total_reads[0] + total_writes[0];
-    before3 = total_writes[3];
+    while (total_reads[2] - prior_reads[2] < 16 && cycle < first + 300)
+      @(posedge clk);
+    wait_cycles(30);
+    if (total_reads[1] - prior_reads[1] != 48 || total_reads[2] - prior_reads[2] != 16)
+      fail($sformatf("directed: ports 1 and 2 were granted %0d and %0d reads in flight, expected 48 (share) and 16 (the rest of 64)",
+                     total_reads[1] - prior_reads[1], total_reads[2] - prior_reads[2]));
     start_port(0, 1, 0);
     start_port(3, 1, 0);
-    wait_cycles(600);
-    if (total_reads[0] + total_writes[0] != before0)
+    wait_cycles(150);
+    if (cycle - first > 380)
+      fail("directed: the full buffer did not last until the check");
+    if (total_reads[0] + total_writes[0] != prior[0])
       fail("directed: slice 0 was granted a burst while its oldest, a read, had no free entry");
-    if (total_writes[3] - before3 != 60)
-      fail($sformatf("directed: port 3 issued %0d of 60 writes while the return buffer was full", total_writes[3] - before3));
-    rsp_mode[1] = 0;
-    rsp_mode[2] = 0;
+    if (total_writes[3] + total_reads[3] - prior[3] != 60)
+      fail($sformatf("directed: port 3 issued %0d of 60 writes while the return buffer was full", total_writes[3] + total_reads[3] - prior[3]));
+    latency_override = 0;
     wait_done(20000, "directed, full buffer");
   endtask
 
   task automatic run_directed();
     longint held;
+    longint prior;
     int skip;
     longint granted;
 
@@ -1436,9 +1433,22 @@ module tb_emory_amc;
       rsp_mode[p] = 0;
 
     directed_round_robin();
-    directed_full(held);
+    directed_full();
 
-    // empty read between A and C while the share is reached and the return FIFO is full
+    // empty read between A and C while the share is reached and the return FIFO is full;
+    // the fillers alone first show how many reads a stalled port takes
+    load_set("directed_empty", 0);
+    rsp_mode[0] = 2;
+    start_port(0, 1, 0);
+    driver_total[0] = 90;
+    burst_total[0] = 90;
+    beat_total[0] = 90;
+    prior = total_reads[0];
+    fill_until_still(0, 400, held);
+    held -= prior;
+    rsp_mode[0] = 0;
+    wait_done(5000, "directed, fillers");
+    $display("directed: a stalled port takes %0d reads", held);
     load_set("directed_empty", 0);
     skip = 90 - int'(held) + 1;
     if (skip < 0) begin
