@@ -130,9 +130,11 @@ the return bus or the port's return link.
 Resets
 ------
 
-Each clock domain has its own reset. A reset is asserted and released through a two-flop synchronizer and then
-distributed through registers, so it takes effect on the top's registers three clock edges after the reset port
-changes and on the slices' registers no more than five edges after it.
+Each clock domain has its own reset. Its port is sampled by a two-flop synchronizer, and in the main domain the
+synchronized reset passes through one more register before it reaches the logic. Counting the first rising edge
+that samples the new level of the port as the first edge, every main-domain register acts on a change of ``rst_n``
+on the fourth ``clk`` edge, and the ring node acts on a change of ``ring_rst_n`` on the third ``ring_clk`` edge. Both
+assertion and release follow this timing.
 
 A reset of the main domain (``rst_n`` low) clears the slices, the arbiter, the return buffer state, the event
 counters and the configuration, and holds the macro's ``rst_n`` low. Requests accepted before it and all their
@@ -143,8 +145,8 @@ keeps forwarding flits, and an access to this node completes with an error statu
 the ring domain has been reloaded.
 
 A reset of the ring domain (``ring_rst_n`` low) clears the ring node. Flits that are sampled while the node is in
-reset and on the first two rising ``ring_clk`` edges after ``ring_rst_n`` is sampled high are dropped, those for
-other nodes included. A flit sampled on the third edge is handled. The main domain and its configuration are not
+reset are dropped, those for other nodes included. After release the flits sampled on the first and second edges
+that sample ``ring_rst_n`` high are dropped, and the flit sampled on the third is handled. The main domain and its configuration are not
 changed. The ring master repeats a lost access after its time-out.
 
 Ring flits
