@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=stream +words_per_pass=16",
+      "+test=stream +words_per_pass=8",
       "+test=random +seed=1 +phy_stall_random=10",
       "+test=random +seed=2 +phy_stall_random=10",
       "+test=cmd_stall +phy_stall_start=300 +phy_stall_low=300 +phy_stall_high=200 +phy_stall_random=20",

@@ -1,2 +1,2 @@
 // words of a burst handled by the write and read reorder networks in one pass
-`define AMC_WORDS_PER_PASS 16
+`define AMC_WORDS_PER_PASS 8
