@@ -54,6 +54,47 @@ modes = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.8]
+
+# in shift the link and scan pins take the top's 40% of the shift period plus
+# the top wiring, and the spine pins keep their functional budgets
+[[timing.port]]
+name = ["req*", "rsp*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["bst_want*", "bst_grant", "ret_credit", "evt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["bst_valid", "bst_write", "bst_addr*", "bst_data*", "bst_mask*"]
+modes = ["shift"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["ret_valid", "ret_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
