@@ -1,0 +1,600 @@
+set failures 0
+
+proc report {passed name figure} {
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $figure"
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+# a check whose body stops with an error has not run, and fails
+proc check {name body} {
+    if {[catch {uplevel #0 $body} result]} {
+        report 0 $name "could not run: [lindex [split $result \n] 0]"
+        return
+    }
+    lassign $result passed figure
+    report $passed $name $figure
+}
+
+proc finish {} {
+    puts "[expr {$::failures == 0 ? "PASS" : "FAIL"}] floorplan check of $::level: $::failures failed"
+    exit [expr {$::failures == 0 ? 0 : 1}]
+}
+
+# inputs
+set level unknown
+check inputs {
+    set def_file $env(FLOORPLAN_DEF)
+    set sdc_files {}
+    if {[info exists env(FLOORPLAN_SDC)]} {
+        set sdc_files $env(FLOORPLAN_SDC)
+    }
+    set def_channel [open $def_file]
+    while {[gets $def_channel line] >= 0} {
+        if {[regexp {^\s*DESIGN\s+(\S+)\s*;} $line -> level]} {
+            break
+        }
+    }
+    close $def_channel
+    if {$level eq "unknown"} {
+        error "$def_file names no design"
+    }
+    if {[info exists env(FLOORPLAN_FLOW)]} {
+        set flow_dir $env(FLOORPLAN_FLOW)
+    } else {
+        set flow_dir [dict get {amc_slice flow/slice emory_amc flow/top} $level]
+    }
+    foreach name {config.tcl floorplan.tcl} {
+        if {![file exists $flow_dir/$name]} {
+            error "no $flow_dir/$name"
+        }
+    }
+    if {[llength $sdc_files] == 0} {
+        error "no constraints given"
+    }
+
+    # the flow's settings, read in an interpreter of their own
+    if {![info exists env(FLOW_BUILD)]} {
+        set env(FLOW_BUILD) [file dirname $def_file]
+    }
+    if {![info exists env(FLOW_SDC)]} {
+        set env(FLOW_SDC) [lindex $sdc_files 0]
+    }
+    set settings [interp create]
+    $settings eval [list source $flow_dir/config.tcl]
+
+    foreach file [$settings eval {set lef_files}] {
+        read_lef $file
+    }
+    foreach file [$settings eval {set lib_files}] {
+        read_liberty $file
+    }
+    read_def $def_file
+
+    # ports that a set_max_delay starts from mark the first stage of a synchronizer
+    set bounded_ports {}
+    rename set_max_delay constraint_set_max_delay
+    proc set_max_delay {args} {
+        set from [lsearch -exact $args -from]
+        if {$from >= 0} {
+            foreach object [lindex $args $from+1] {
+                if {[sta::object_type $object] eq "Port"} {
+                    lappend ::bounded_ports [get_full_name $object]
+                }
+            }
+        }
+        # the timer parses the text of this line as a list, which {*} would break
+        eval [linsert $args 0 constraint_set_max_delay]
+    }
+    foreach file $sdc_files {
+        read_sdc $file
+    }
+    rename set_max_delay {}
+    rename constraint_set_max_delay set_max_delay
+
+    list 1 "$level from $def_file, settings of $flow_dir, constraints [join $sdc_files {, }]"
+}
+if {$failures > 0} {
+    finish
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc setting {name} {
+    if {![$::settings eval [list info exists $name]]} {
+        error "the flow sets no $name"
+    }
+    return [$::settings eval [list set $name]]
+}
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc layer_number {name} {
+    if {![regexp {^M(\d+)$} $name -> number]} {
+        error "no metal layer: $name"
+    }
+    return $number
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# buffers and inverters pass a scan or enable signal on unchanged in kind
+set repeater_kinds [dict create]
+proc repeater_kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $::repeater_kinds $name]} {
+        set kind none
+        set cell [get_lib_cells -quiet $name]
+        if {[llength $cell] == 1} {
+            if {[get_property $cell is_buffer]} {
+                set kind buffer
+            } elseif {[get_property $cell is_inverter]} {
+                set kind inverter
+            }
+        }
+        dict set ::repeater_kinds $name $kind
+    }
+    return [dict get $::repeater_kinds $name]
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# the sink pins named pin_name of the instances in targets, and the output
+# ports matching port_pattern, that the nets reach through repeaters of the
+# given kinds
+proc reached_sinks {nets pin_name targets port_pattern kinds} {
+    set found {}
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq $pin_name && [dict exists $targets [$inst getName]]} {
+                lappend found [list flop $inst]
+            } elseif {[repeater_kind $inst] in $kinds} {
+                lappend nets {*}[output_nets $inst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match $port_pattern [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+    }
+    return $found
+}
+
+# the driver of a pin's net, back through buffers and inverters
+proc source_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return {none}
+        }
+        set inst [$driver getInst]
+        if {[repeater_kind $inst] eq "none"} {
+            return [list inst $inst]
+        }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return {none}
+}
+
+# outline, cells and macros
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set standard_cells {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend standard_cells $inst
+    }
+}
+if {$level eq "amc_slice"} {
+
+    # utilization
+    # placement adds taps, ties and repair buffers to the synthesized area
+    # that sized the core, so 3 points either way of the target are allowed
+    set utilization_tolerance 3.0
+    check utilization {
+        set target [expr {100.0 * [setting target_utilization]}]
+        set cell_area 0.0
+        foreach inst $standard_cells {
+            set master [$inst getMaster]
+            set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+        set memory_area 0.0
+        foreach inst $macros {
+            set master [$inst getMaster]
+            set memory_area [expr {$memory_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+        set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+        set utilization [expr {100.0 * ($cell_area + $memory_area) / $core_area}]
+        list [expr {abs($utilization - $target) <= $utilization_tolerance}] [format \
+            "%.2f%% (cells %.1f um2, memories %.1f um2, core %.3f x %.3f um), target %.1f%% within %.1f points" \
+            $utilization $cell_area $memory_area [microns [$core dx]] [microns [$core dy]] $target $utilization_tolerance]
+    }
+
+    # keep-out around the memories
+    check "memory keep-out" {
+        set halo [setting memory_halo]
+        set memories [instances_of [setting memory_master]]
+        if {[llength $memories] == 0} {
+            error "no [setting memory_master] placed"
+        }
+        set memory_boxes {}
+        foreach inst $memories {
+            set box [$inst getBBox]
+            lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+        }
+        set nearest 1e9
+        set intruders {}
+        foreach inst $standard_cells {
+            set box [$inst getBBox]
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            foreach memory_box $memory_boxes {
+                lassign $memory_box mx0 my0 mx1 my1 memory_name
+                set gap [microns [expr {max($mx0 - $x1, $x0 - $mx1, $my0 - $y1, $y0 - $my1)}]]
+                set nearest [expr {min($nearest, $gap)}]
+                if {$gap < $halo - 1e-6} {
+                    lappend intruders "[$inst getName] [format %.3f $gap] um from $memory_name"
+                }
+            }
+        }
+        set figure [format "%d memories, nearest standard cell %.3f um away, keep-out %.3f um" \
+            [llength $memories] $nearest $halo]
+        if {[llength $intruders] > 0} {
+            append figure ", [llength $intruders] cells inside (" [join [lrange $intruders 0 2] {; }] ")"
+        }
+        list [expr {[llength $intruders] == 0}] $figure
+    }
+
+    # pin sides
+    # link pins on the north edge, in the east 70% of it; the rest on the south edge
+    set link_band_share 0.70
+    check "pin sides" {
+        set band_x [expr {[$die xMin] + (1.0 - $link_band_share) * [$die dx]}]
+        set north 0
+        set south 0
+        set westmost_link [$die xMax]
+        set misplaced {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [$bterm getName]
+            set box [$bterm getBBox]
+            if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+                lappend misplaced "$name unplaced"
+            } elseif {[regexp {^(req|rsp)_} $name]} {
+                if {[$box yMax] != [$die yMax] || [$box xMin] < $band_x} {
+                    lappend misplaced [format "%s at (%.3f, %.3f)" $name [microns [$box xMin]] [microns [$box yMin]]]
+                } else {
+                    incr north
+                    set westmost_link [expr {min($westmost_link, [$box xMin])}]
+                }
+            } elseif {[$box yMin] != [$die yMin]} {
+                lappend misplaced [format "%s at (%.3f, %.3f)" $name [microns [$box xMin]] [microns [$box yMin]]]
+            } else {
+                incr south
+            }
+        }
+        set figure [format "%d link pins north from x = %.3f um (band from %.3f um), %d others south" \
+            $north [microns $westmost_link] [microns $band_x] $south]
+        if {$north == 0 || $south == 0} {
+            append figure ", an edge without pins"
+        }
+        if {[llength $misplaced] > 0} {
+            append figure ", [llength $misplaced] misplaced (" [join [lrange $misplaced 0 2] {; }] ")"
+        }
+        list [expr {[llength $misplaced] == 0 && $north > 0 && $south > 0}] $figure
+    }
+
+    # memory orientation, as the floorplan places them
+    check "memory orientation" {
+        set script_channel [open $flow_dir/floorplan.tcl]
+        set matches [regexp -all -inline -line {place_macro\s.*-orientation\s+(\S+)} [read $script_channel]]
+        close $script_channel
+        set orientations [lsort -unique [lmap {match orientation} $matches {set orientation}]]
+        if {[llength $orientations] != 1 || ![regexp {^(R0|R90|R180|R270|MX|MY|MXR90|MYR90)$} $orientations]} {
+            error "the floorplan places the memories as '$orientations'"
+        }
+        set wrong {}
+        set memories [instances_of [setting memory_master]]
+        foreach inst $memories {
+            if {[$inst getOrient] ne $orientations} {
+                lappend wrong "[$inst getName] [$inst getOrient]"
+            }
+        }
+        set figure "[expr {[llength $memories] - [llength $wrong]}] of [llength $memories] memories $orientations"
+        if {[llength $wrong] > 0} {
+            append figure " (" [join [lrange $wrong 0 2] {; }] ")"
+        }
+        list [expr {[llength $memories] > 0 && [llength $wrong] == 0}] $figure
+    }
+
+    # scan chains, traced from each scan_in through SI and QN to its scan_out
+    set chain_count 4
+    check "scan chains" {
+        set flops [dict create]
+        set scan_flops [dict create]
+        foreach register [all_registers -edge_triggered] {
+            set inst [sta::sta_to_db_inst $register]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            dict set flops [$inst getName] $inst
+            if {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SE] ne "NULL"} {
+                dict set scan_flops [$inst getName] $inst
+            }
+        }
+
+        set scan_inputs {}
+        set scan_outputs {}
+        foreach bterm [$block getBTerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+                lappend scan_inputs $chain
+            } elseif {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+                lappend scan_outputs $chain
+            }
+        }
+        set scan_inputs [lsort -integer $scan_inputs]
+        set chain_faults {}
+        if {[llength $scan_inputs] != $chain_count || [lsort -integer $scan_outputs] ne $scan_inputs} {
+            lappend chain_faults "ports scan_in $scan_inputs and scan_out [lsort -integer $scan_outputs]"
+        }
+
+        set chains [dict create]
+        set on_chain [dict create]
+        foreach chain $scan_inputs {
+            set order {}
+            set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set nets [expr {$net eq "NULL" ? {} : [list $net]}]
+            set from "scan_in\[$chain\]"
+            while {1} {
+                set sinks [reached_sinks $nets SI $scan_flops scan_out* {buffer inverter}]
+                if {[llength $sinks] != 1} {
+                    lappend chain_faults "chain $chain reaches [llength $sinks] scan inputs after $from"
+                    break
+                }
+                lassign [lindex $sinks 0] kind object
+                if {$kind eq "port"} {
+                    if {[$object getName] ne "scan_out\[$chain\]"} {
+                        lappend chain_faults "chain $chain ends at [$object getName]"
+                    }
+                    break
+                }
+                set from [$object getName]
+                if {[dict exists $on_chain $from]} {
+                    lappend chain_faults "chain $chain meets $from of chain [dict get $on_chain $from]"
+                    break
+                }
+                dict set on_chain $from $chain
+                lappend order $object
+                set nets [output_nets $object]
+            }
+            dict set chains $chain $order
+        }
+
+        set lengths [lmap order [dict values $chains] {llength $order}]
+        set figure "[dict size $chains] of $chain_count chains traced, lengths [join $lengths {, }]"
+        if {[llength $chain_faults] > 0} {
+            append figure " (" [join [lrange $chain_faults 0 2] {; }] ")"
+        }
+        list [expr {[llength $chain_faults] == 0}] $figure
+    }
+
+    check "scan coverage" {
+        set non_scan [expr {[dict size $flops] - [dict size $scan_flops]}]
+        set off_chain {}
+        dict for {name inst} $scan_flops {
+            if {![dict exists $on_chain $name]} {
+                lappend off_chain $name
+            }
+        }
+        set latches [llength [all_registers -level_sensitive]]
+        set figure [format "%d flops, %d scan flops, %d on the chains, %d off them, %d latches" \
+            [dict size $flops] [dict size $scan_flops] [dict size $on_chain] [llength $off_chain] $latches]
+        if {[llength $off_chain] > 0} {
+            append figure " (off: " [join [lrange $off_chain 0 2] {, }] ")"
+        }
+        list [expr {[dict size $flops] > 0 && $non_scan == 0 && [llength $off_chain] == 0 && $latches == 0}] $figure
+    }
+
+    # the longest chain sets the shift time
+    set balance_share 0.01
+    check "chain balance" {
+        if {[llength $chain_faults] > 0 || [dict size $chains] != $chain_count} {
+            error "the chains are not traced whole"
+        }
+        set longest [tcl::mathfunc::max {*}$lengths]
+        set spread [expr {$longest - [tcl::mathfunc::min {*}$lengths]}]
+        set allowed [expr {max(1, int($balance_share * $longest))}]
+        list [expr {$spread <= $allowed}] "lengths [join $lengths {, }], spread $spread of at most $allowed flops"
+    }
+
+    # a chain's last flop must not be the first stage of a synchronizer: its D
+    # comes from a register of another clock or from a port that a
+    # set_max_delay bounds
+    check "chain ends" {
+        if {[llength $chain_faults] > 0 || [dict size $chains] != $chain_count} {
+            error "the chains are not traced whole"
+        }
+        set domains [dict create]
+        foreach clock [all_clocks] {
+            foreach register [all_registers -clock $clock -edge_triggered] {
+                dict lappend domains [[sta::sta_to_db_inst $register] getName] [get_name $clock]
+            }
+        }
+        set first_stages {}
+        dict for {chain order} $chains {
+            set last [lindex $order end]
+            set data [$last findITerm D]
+            if {$data eq "NULL"} {
+                error "[$last getName] has no D"
+            }
+            lassign [source_of $data] kind object
+            if {$kind eq "port" && $object in $bounded_ports} {
+                lappend first_stages "chain $chain ends on [$last getName], D from port $object"
+            } elseif {$kind eq "inst" && [dict exists $domains [$object getName]] && [dict exists $domains [$last getName]]} {
+                set shared 0
+                foreach clock [dict get $domains [$object getName]] {
+                    if {$clock in [dict get $domains [$last getName]]} {
+                        set shared 1
+                    }
+                }
+                if {!$shared} {
+                    lappend first_stages "chain $chain ends on [$last getName], D from [$object getName] of\
+                        [join [dict get $domains [$object getName]] {, }]"
+                }
+            }
+        }
+        set figure "[dict size $chains] chain ends, [llength $first_stages] on a first synchronizer stage\
+            ([llength [lsort -unique $bounded_ports]] ports under set_max_delay)"
+        if {[llength $first_stages] > 0} {
+            append figure ": " [join $first_stages {; }]
+        }
+        list [expr {[llength $first_stages] == 0}] $figure
+    }
+
+    check "scan enable" {
+        set enable [$block findBTerm scan_en]
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+            error "no scan_en net"
+        }
+        set reached [dict create]
+        foreach sink [reached_sinks [list [$enable getNet]] SE $scan_flops {} {buffer}] {
+            dict set reached [[lindex $sink 1] getName] 1
+        }
+        set missing {}
+        dict for {name inst} $scan_flops {
+            if {![dict exists $reached $name]} {
+                lappend missing $name
+            }
+        }
+        set figure "[dict size $reached] of [dict size $scan_flops] scan flops have SE on scan_en through buffers"
+        if {[llength $missing] > 0} {
+            append figure " (missing: " [join [lrange $missing 0 2] {, }] ")"
+        }
+        list [expr {[dict size $scan_flops] > 0 && [llength $missing] == 0}] $figure
+    }
+} else {
+    report 0 "level checks" "none are written for $level"
+}
+
+# routing layers of the flow's settings and of its stage scripts
+set top_layers {amc_slice 6 emory_amc 7}
+set bottom_layer 2
+check "routing layers" {
+    set top_layer [dict get $top_layers $level]
+    set layer_faults {}
+    lassign [split [setting signal_layers] -] low high
+    if {[layer_number $low] < $bottom_layer || [layer_number $high] > $top_layer} {
+        lappend layer_faults "signal_layers [setting signal_layers]"
+    }
+
+    set highest 0
+    set named {}
+    foreach name [lsort [$settings eval {info globals}]] {
+        if {[$settings eval [list array exists $name]]} {
+            continue
+        }
+        set value [$settings eval [list set $name]]
+        if {[catch {llength $value}]} {
+            continue
+        }
+        foreach item $value {
+            if {[regexp {^M(\d+)(?:-M(\d+))?$} $item -> first last]} {
+                lappend named "$name $item"
+                foreach number [list $first $last] {
+                    if {$number eq ""} {
+                        continue
+                    }
+                    set highest [expr {max($highest, $number)}]
+                    if {$number > $top_layer} {
+                        lappend layer_faults "$name $item"
+                    }
+                }
+            }
+        }
+    }
+
+    set calls 0
+    foreach file [lsort [glob $flow_dir/*.tcl]] {
+        set script_channel [open $file]
+        set lines [split [read $script_channel] \n]
+        close $script_channel
+        foreach line $lines {
+            if {![regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
+                continue
+            }
+            incr calls
+            foreach {option range} [$settings eval [list subst $arguments]] {
+                lassign [split $range -] low high
+                if {[layer_number $low] < $bottom_layer || [layer_number $high] > $top_layer} {
+                    lappend layer_faults "[file tail $file]: set_routing_layers $option $range"
+                }
+            }
+        }
+    }
+    if {$calls == 0} {
+        lappend layer_faults "no set_routing_layers in $flow_dir"
+    }
+
+    set figure "signal [setting signal_layers] of M$bottom_layer-M$top_layer, highest layer in the settings M$highest\
+        ([join $named {, }]), $calls set_routing_layers calls"
+    if {[llength $layer_faults] > 0} {
+        append figure ", outside the range: " [join [lsort -unique $layer_faults] {; }]
+    }
+    list [expr {[llength $layer_faults] == 0}] $figure
+}
+finish
