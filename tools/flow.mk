@@ -35,6 +35,30 @@ $(FLOW_OUT)/%/3_scan.odb $(FLOW_OUT)/%/3_scan.def: $(FLOW_OUT)/%/scan.inputs
 $(FLOW_OUT)/%/4_place.odb $(FLOW_OUT)/%/4_place.def $(FLOW_OUT)/%/4_place.v: $(FLOW_OUT)/%/place.inputs
 	$(call flow_step,place,$(PNR_RUN) $($*_SCRIPTS)/place.tcl)
 
+$(FLOW_OUT)/%/4_cts.odb $(FLOW_OUT)/%/4_cts.def: $(FLOW_OUT)/%/cts.inputs
+	$(call flow_step,cts,$(PNR_RUN) $($*_SCRIPTS)/cts.tcl)
+
+# the router runs on eight threads, which the script pins itself
+$(FLOW_OUT)/%/5_route.odb $(FLOW_OUT)/%/final.def $(FLOW_OUT)/%/final.v: $(FLOW_OUT)/%/route.inputs
+	$(call flow_step,route,$(PNR_RUN) $($*_SCRIPTS)/route.tcl)
+
+# the views of a partition, each in a session of its own with one corner loaded
+$(FLOW_OUT)/%/views/views.pass: $(FLOW_OUT)/%/views.inputs
+	@rm -f $@
+	$(call flow_step,view_abstract,FLOW_VIEW=abstract $(PNR_RUN) $($*_SCRIPTS)/views.tcl)
+	$(call flow_step,view_ss,FLOW_VIEW=SS $(PNR_RUN) $($*_SCRIPTS)/views.tcl)
+	$(call flow_step,view_tt,FLOW_VIEW=TT $(PNR_RUN) $($*_SCRIPTS)/views.tcl)
+	$(call flow_step,view_ff,FLOW_VIEW=FF $(PNR_RUN) $($*_SCRIPTS)/views.tcl)
+	@touch $@
+
+# GDS, streamed from the final DEF with the kit's cells as instances
+STREAM := klayout
+
+$(FLOW_OUT)/%/final.gds: $(FLOW_OUT)/%/gds.inputs
+	$(call flow_step,gds,$(STREAM) -zz -rd design=$* -rd def_file=$(FLOW_OUT)/$*/final.def -rd gds_file=$@ \
+		-rd technology=$(FLOW_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$($*_LEFS)" -rd cell_gds="$($*_CELL_GDS)" \
+		-rd allow_empty='$($*_EMPTY_CELLS)' -r flow/stream.py)
+
 # pictures, drawn from the DEF since the layout tool draws none
 $(FLOW_OUT)/%/reports/floorplan.png: $(FLOW_OUT)/%/2_floorplan.def flow/draw.tcl
 	$(call flow_step,draw_floorplan,QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_OUT)/$* FLOW_SDC= \
@@ -42,6 +66,10 @@ $(FLOW_OUT)/%/reports/floorplan.png: $(FLOW_OUT)/%/2_floorplan.def flow/draw.tcl
 
 $(FLOW_OUT)/%/reports/place.png: $(FLOW_OUT)/%/4_place.def flow/draw.tcl
 	$(call flow_step,draw_place,QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_OUT)/$* FLOW_SDC= \
+		FLOW_LEVEL_DIR=$(notdir $($*_SCRIPTS)) FLOW_DEF=$< FLOW_IMAGE=$@ $(DRAW) -no_init -exit flow/draw.tcl)
+
+$(FLOW_OUT)/%/reports/route.png: $(FLOW_OUT)/%/final.def flow/draw.tcl
+	$(call flow_step,draw_route,QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_OUT)/$* FLOW_SDC= \
 		FLOW_LEVEL_DIR=$(notdir $($*_SCRIPTS)) FLOW_DEF=$< FLOW_IMAGE=$@ $(DRAW) -no_init -exit flow/draw.tcl)
 
 # equivalence of a netlist with the RTL
