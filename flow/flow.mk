@@ -10,6 +10,12 @@ amc_slice_SCRIPTS := flow/slice
 amc_slice_RTL = $(filter-out $(RTL_DIR)/hbm_mc_phy.v,$(wildcard $(RTL_DIR)/*.v))
 amc_slice_CLOCKS := 'clk'
 FLOW_SLICE := $(FLOW_OUT)/amc_slice
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+amc_slice_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+amc_slice_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the kit ships no layout of its memories, which stay empty cells in the GDS
+amc_slice_EMPTY_CELLS := fakeregfile_.*
 
 emory_amc_SDC ?= constraints/emory_amc_flow.sdc
 emory_amc_SDC_FILES = $(sort $(wildcard $(dir $(emory_amc_SDC))emory_amc_*.sdc) $(emory_amc_SDC))
@@ -17,13 +23,27 @@ FLOW_TOP := $(FLOW_OUT)/emory_amc
 
 FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl
 
-.PHONY: synth-slice floorplan-slice place-slice ci-slice eqcheck-slice synth-top FORCE
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice final-slice ci-slice \
+	eqcheck-slice synth-top FORCE
 
 synth-slice: $(FLOW_SLICE)/1_synth.v
 
 floorplan-slice: $(FLOW_SLICE)/2_floorplan.odb $(FLOW_SLICE)/2_floorplan.def $(FLOW_SLICE)/reports/floorplan.png
 
 place-slice: $(FLOW_SLICE)/4_place.odb $(FLOW_SLICE)/4_place.def $(FLOW_SLICE)/4_place.v $(FLOW_SLICE)/reports/place.png
+
+cts-slice: $(FLOW_SLICE)/4_cts.odb $(FLOW_SLICE)/4_cts.def
+
+route-slice: $(FLOW_SLICE)/5_route.odb $(FLOW_SLICE)/final.def $(FLOW_SLICE)/final.v $(FLOW_SLICE)/reports/route.png
+
+gds-slice: $(FLOW_SLICE)/final.gds
+
+# the abstract and the timing models that the top is placed and timed with
+views-slice: $(FLOW_SLICE)/views/views.pass
+	@ls $(FLOW_SLICE)/views/amc_slice.lef $(FLOW_SLICE)/views/amc_slice_ss.lib \
+		$(FLOW_SLICE)/views/amc_slice_tt.lib $(FLOW_SLICE)/views/amc_slice_ff.lib
+
+final-slice: route-slice gds-slice views-slice
 
 # the faults that stop continuous integration are the figures named *faults
 ci-slice: $(FLOW_SLICE)/4_place.odb $(FLOW_SLICE)/4_place.def
@@ -47,6 +67,13 @@ $(FLOW_SLICE)/scan.inputs: $(FLOW_SLICE)/2_floorplan.def $(amc_slice_SDC_FILES) 
 	$(amc_slice_SCRIPTS)/scan.tcl $(FLOW_COMMON) FORCE
 $(FLOW_SLICE)/place.inputs: $(FLOW_SLICE)/3_scan.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
 	$(amc_slice_SCRIPTS)/place.tcl $(FLOW_COMMON) FORCE
+$(FLOW_SLICE)/cts.inputs: $(FLOW_SLICE)/4_place.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
+	$(amc_slice_SCRIPTS)/cts.tcl $(FLOW_COMMON) FORCE
+$(FLOW_SLICE)/route.inputs: $(FLOW_SLICE)/4_cts.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
+	$(amc_slice_SCRIPTS)/route.tcl $(FLOW_COMMON) FORCE
+$(FLOW_SLICE)/gds.inputs: $(FLOW_SLICE)/final.def flow/stream.py FORCE
+$(FLOW_SLICE)/views.inputs: $(FLOW_SLICE)/final.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
+	$(amc_slice_SCRIPTS)/views.tcl flow/read_constraints.tcl FORCE
 
 %.inputs:
 	@mkdir -p $(@D)

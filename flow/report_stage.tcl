@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # area and cell counts
 report_design_area > $report_base.area.rpt
-set counts [dict create cells 0 flops 0 memories 0 taps 0 buffers 0]
+set counts [dict create cells 0 flops 0 memories 0 taps 0 fillers 0 buffers 0]
 set cell_area 0.0
 set memory_area 0.0
 foreach inst [$block getInsts] {
@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         dict incr counts memories
         set memory_area [expr {$memory_area + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        dict incr counts fillers
         continue
     }
     if {[$master getType] eq "CORE_WELLTAP"} {
@@ -124,10 +128,13 @@ dict set figures macro_faults [llength $macro_faults]
 dict set figures supply_faults [llength $supply_faults]
 dict set figures placement_faults $placement_faults
 
-# timing at the slow corner, once cells have places
+# timing, once cells have places; stages that load both corners or route
+# set parasitics_ready after their own estimate or extraction
 if {$cells_placed} {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+    if {![info exists parasitics_ready]} {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+    }
     report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_base.setup_paths.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $report_base.hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_base.limits.rpt
@@ -145,8 +152,26 @@ if {$cells_placed} {
     dict set figures hold_wns_ps [format %.1f [worst_slack -min]]
     dict set figures hold_tns_ps [format %.1f [total_negative_slack -min]]
 }
-if {[info exists route_overflow]} {
-    dict set figures route_overflow $route_overflow
+# insertion delay and skew at the register clock pins, taken midway between
+# early and late as the port budgets take them
+if {[info exists clock_tree_built] && $clock_tree_built} {
+    set latency_file [open $report_base.clock.rpt w]
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set latencies [dict values $pins]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        set low [tcl::mathfunc::min {*}$latencies]
+        set high [tcl::mathfunc::max {*}$latencies]
+        puts $latency_file [format "%s: %d sinks, latency mean %.1f, least %.1f, most %.1f, skew %.1f" \
+            $corner [llength $latencies] $mean $low $high [expr {$high - $low}]]
+        dict set figures clock_latency_${corner}_ps [format %.1f $mean]
+        dict set figures clock_skew_${corner}_ps [format %.1f [expr {$high - $low}]]
+    }
+    close $latency_file
+}
+foreach name {route_overflow route_violations antenna_violations} {
+    if {[info exists $name]} {
+        dict set figures $name [set $name]
+    }
 }
 
 set figures_file [open $report_base.figures w]

@@ -6,13 +6,20 @@ set threads 4
 
 # libraries
 set lib_dir $platform_dir/lib/NLDM
-set lib_files {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        lappend lib_files $lib_dir/asap7sc7p5t_[format $group $vt]
+proc corner_libraries {lib_dir corner} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+        }
     }
+
+    # the memory has a typical view only, which serves every corner
+    lappend files $lib_dir/fakeregfile_64x64.lib
+    return $files
 }
-lappend lib_files $lib_dir/fakeregfile_64x64.lib
+set lib_files [corner_libraries $lib_dir SS]
+set corner_lib_files [dict create SS $lib_files TT [corner_libraries $lib_dir TT] FF [corner_libraries $lib_dir FF]]
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -29,6 +36,7 @@ set memory_master fakeregfile_64x64
 set memory_halo 2.0
 set memory_channel 20.0
 set memory_gap 0.54
+set memory_pin_layer M4
 set link_band_start 0.30
 set pin_layer M5
 set pin_edge_margin 2.0
@@ -63,3 +71,34 @@ set scan_enable_fanout 8
 set place_seed 1
 set place_density 0.62
 set max_fanout 24
+
+# clock tree
+set clock_wire_layer M5
+set memory_clock_pins {wclk rclk}
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_offset 3.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set setup_margin 0
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+set hold_margin 5
+
+# routing
+# the global routes after the tree fill under 30% of each layer, and the few
+# gcells over capacity lie in the pin rows along the edges, so no layer gives
+# up capacity
+set route_adjustments {}
+set route_threads 8
+set route_seed 1
+# plain fillers of each threshold flavour, which the implant of the cells
+# beside them asks for; the decap cells carry M1 shapes that can break spacing
+# to wires once the nets are routed
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# views
+set view_sdc constraints/amc_slice_func.sdc

@@ -155,12 +155,40 @@ foreach inst [$block getInsts] {
 set by_x [lsort -integer -index 1 $memories]
 set columns [list [lrange $by_x 0 2] [lrange $by_x 3 5]]
 set column_x [list $core_x0 [expr {$core_x0 + $memory_width + $memory_channel}]]
-set column_y0 [expr {$core_y0 + round(($core_height - $column_height) / 2 / $row_height) * $row_height}]
+
+# The memories' M4 pins lie on the M4 tracks only where a memory stands a whole
+# number of M4 pitches from the track origin, so each memory takes the next
+# row that is also such a place.
+proc memory_slot {y bottom row pin_y origin pitch} {
+    set y [expr {$bottom + int(ceil(double($y - $bottom) / $row)) * $row}]
+    while {($y + $pin_y - $origin) % $pitch != 0} {
+        incr y $row
+    }
+    return $y
+}
+set pin_grid [$block findTrackGrid [[$db getTech] findLayer $memory_pin_layer]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_pitch
+foreach mterm [$memory getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set pin_box [$mterm getBBox]
+        break
+    }
+}
+set slot_grid [list [expr {round($core_y0 * $dbu)}] [expr {round($row_height * $dbu)}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $track_origin $track_pitch]
+set memory_step [expr {round(($memory_height + $memory_gap) * $dbu)}]
+set column_top [memory_slot [lindex $slot_grid 0] {*}$slot_grid]
+set column_bottom $column_top
+for {set row 1} {$row < 3} {incr row} {
+    set column_top [memory_slot [expr {$column_top + $memory_step}] {*}$slot_grid]
+}
+set column_span [expr {$column_top - $column_bottom + round($memory_height * $dbu)}]
+set column_y0 [memory_slot [expr {round(($core_y0 + $core_height / 2) * $dbu) - $column_span / 2}] {*}$slot_grid]
 foreach column $columns x $column_x {
     set y $column_y0
     foreach entry [lsort -integer -index 2 $column] {
-        place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation MY -exact
-        set y [expr {$y + $memory_height + $memory_gap}]
+        place_macro -macro_name [lindex $entry 0] -location [list $x [expr {$y / double($dbu)}]] -orientation MY -exact
+        set y [memory_slot [expr {$y + $memory_step}] {*}$slot_grid]
     }
 }
 
