@@ -139,7 +139,9 @@ assertion and release follow this timing.
 A reset of the main domain (``rst_n`` low) clears the slices, the arbiter, the return buffer state, the event
 counters and the configuration, and holds the macro's ``rst_n`` low. Requests accepted before it and all their
 bursts and beats are dropped. While the main domain is in reset every ``reqN_ready`` and every ``rspN_valid`` is
-low, and ``cmd_valid`` at the macro is low. ``reqN_ready`` rises at most 8 ``clk`` cycles after the first rising
+low, and ``cmd_valid`` at the macro is low. From the edge on which the reset acts, every ``rspN_*`` output is
+zero until the port's first beat after release, and ``reqN_ready`` is zero until it rises after release.
+``reqN_ready`` rises at most 8 ``clk`` cycles after the first rising
 edge at which ``rst_n`` is sampled high, and a request can be sent in the cycle in which it rises. The ring node
 keeps forwarding flits, and an access to this node completes with an error status until the configuration copy in
 the ring domain has been reloaded.

@@ -226,6 +226,13 @@ module tb_emory_amc;
   longint first_ready [PORTS];
   longint first_accept [PORTS];
 
+  // return link held at zero from the edge on which a main reset acts until the port's first beat
+  logic   rst_n_sampled = 1'b1;
+  longint reset_low_edge = -1;
+  longint reset_high_edge = -1;
+  bit     link_quiet [PORTS];
+  longint quiet_cycles [PORTS];
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       req_valid[p] = 1'b0;
@@ -267,6 +274,8 @@ module tb_emory_amc;
       total_beats[p] = 0;
       first_ready[p] = -1;
       first_accept[p] = -1;
+      link_quiet[p] = 0;
+      quiet_cycles[p] = 0;
     end
   end
 
@@ -515,6 +524,33 @@ module tb_emory_amc;
   // checkers at the clock edge
   always @(posedge clk) begin
     cycle++;
+
+    // edges counted from the first that samples the new level of rst_n; registers act on the fourth
+    if (rst_n === 1'b0 && rst_n_sampled !== 1'b0) begin
+      reset_low_edge = cycle;
+      reset_high_edge = -1;
+    end
+    if (rst_n === 1'b1 && rst_n_sampled === 1'b0)
+      reset_high_edge = cycle;
+    rst_n_sampled = rst_n;
+    if (reset_low_edge >= 0 && cycle == reset_low_edge + 4)
+      for (int p = 0; p < PORTS; p++)
+        link_quiet[p] = 1;
+
+    for (int p = 0; p < PORTS; p++) begin
+      bit held;
+      held = reset_high_edge < 0 || cycle < reset_high_edge + 4;
+      if (link_quiet[p] && held && req_ready[p] !== 1'b0)
+        fail($sformatf("req%0d_ready is %b while the main domain is in reset", p, req_ready[p]));
+      if (link_quiet[p] && !held && rsp_valid[p] === 1'b1) begin
+        link_quiet[p] = 0;
+      end else if (link_quiet[p]) begin
+        quiet_cycles[p]++;
+        if ({rsp_valid[p], rsp_tag[p], rsp_mask[p], rsp_last[p], rsp_data[p]} !== '0)
+          fail($sformatf("port %0d: rsp valid %b tag %h mask %h last %b data %h before its first beat after reset", p,
+                         rsp_valid[p], rsp_tag[p], rsp_mask[p], rsp_last[p], rsp_data[p]));
+      end
+    end
 
     for (int p = 0; p < PORTS; p++) begin
       if (req_ready[p] !== ready_at_negedge[p] && rst_n === 1'b1 && checks_on)
@@ -835,6 +871,8 @@ module tb_emory_amc;
     rst_n = 1'b0;
     hold_check = 0;
     stalls_at_reset = stall_cycles;
+    for (int p = 0; p < PORTS; p++)
+      quiet_cycles[p] = 0;
     // the reset reaches the top's registers after three edges and the slices' after at most five,
     // and they are cleared on the next edge
     repeat (4) @(posedge clk);
@@ -1138,6 +1176,9 @@ module tb_emory_amc;
     while (outstanding < 12 || total_beats[0] < 20)
       @(posedge clk);
     $display("main_reset: reset with %0d reads outstanding at the macro", outstanding);
+    for (int p = 0; p < PORTS; p++)
+      $display("main_reset: port %0d return link %s when the reset is asserted", p,
+               {rsp_valid[p], rsp_tag[p], rsp_mask[p], rsp_last[p], rsp_data[p]} !== '0 ? "not zero" : "zero");
     main_reset_assert();
     // the ring domain learns of the reset through a synchronizer, so the access waits four ring cycles
     repeat (4) @(posedge ring_clk);
@@ -1151,6 +1192,10 @@ module tb_emory_amc;
       driver_gap[p] = 0;
     main_reset_release();
     check_ready_after_release("main_reset");
+    wait_cycles(2);
+    for (int p = 0; p < PORTS; p++)
+      if (quiet_cycles[p] < 20)
+        fail($sformatf("main_reset: port %0d return link checked at zero for only %0d cycles", p, quiet_cycles[p]));
     wait_done(30000, "main_reset");
     ring_poll(REG_ID, 100, value, waited);
     ring_expect(OP_READ, REG_SHARE + 8'd2, 32'h0, OP_OK, 32'd48, "SHARE2 after main reset");
