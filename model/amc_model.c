@@ -635,6 +635,43 @@ static void set_ring(void)
         r->mask = 1 + below(255);
     }
     finish_set("ring_share", 1, 0);
+
+    /* counter bulk, repeated by the bench until every port counter passes bit 13 */
+    rng_state = 112;
+    for (int p = 0; p < PORTS; p++) {
+        struct port_stream *s = &ports[p];
+        uint32_t base = region(19, p);
+        int reads = p == 3 ? 14 : 13;
+        int writes = 13;
+        int empties = p == 3 ? 13 : 14;
+        int kinds[64];
+        int n = 0;
+        for (int i = 0; i < reads; i++)
+            kinds[n++] = 0;
+        for (int i = 0; i < writes; i++)
+            kinds[n++] = 1;
+        for (int i = 0; i < empties; i++)
+            kinds[n++] = 2;
+        for (int i = n - 1; i > 0; i--) {
+            int j = below(i + 1);
+            int t = kinds[i];
+            kinds[i] = kinds[j];
+            kinds[j] = t;
+        }
+        for (int i = 0; i < n; i++) {
+            struct request *r = add_request(s);
+            if (kinds[i] == 0) {
+                coalesced(r, base + (uint32_t)below(64), 0);
+            } else if (kinds[i] == 1) {
+                coalesced(r, base + 0x100u + (uint32_t)below(64), 1);
+            } else {
+                r->write = 1;
+                r->mask = 0;
+                random_data(r, 0);
+            }
+        }
+    }
+    finish_set("ring_bulk", 1, 0);
 }
 
 /* directed: the cases of the collision table, one copy for each port */

@@ -1356,6 +1356,23 @@ module tb_emory_amc;
       rsp_mode[p] = 0;
     check_counters(0, 0, "ring");
 
+    // counters past bit 13: requests at the first snapshot, bursts, beats and stalls at the second
+    load_set("ring_bulk", 0);
+    start_ports(4'hF, 220);
+    wait_done(40000, "ring bulk, first part");
+    check_counters(0, 0, "ring bulk, first part");
+    start_ports(4'hF, 420);
+    wait_cycles(2000);
+    force_stall = 1;
+    wait_cycles(8300);
+    force_stall = 0;
+    wait_done(80000, "ring bulk, second part");
+    for (int p = 0; p < PORTS; p++)
+      $display("ring bulk: port %0d counts %0d requests, %0d read bursts, %0d write bursts, %0d beats", p,
+               counted_requests[p], counted_reads[p], counted_writes[p], counted_beats[p]);
+    $display("ring bulk: %0d stall cycles", stall_cycles - stalls_at_reset);
+    check_counters(0, 0, "ring bulk, second part");
+
     // a share of 0 stops the slice's reads, and BLOCKED counts the cycles
     load_set("ring_share", 0);
     ring_write_share(0, 0);
@@ -1367,7 +1384,8 @@ module tb_emory_amc;
     while (driver_next[0] < 1)
       @(posedge clk);
     t_request = cycle;
-    wait_cycles(2000);
+    // long enough for BLOCKED to pass bit 13
+    wait_cycles(8400);
     if (total_reads[0] != prior)
       fail("ring: slice 0 issued a read with a share of 0");
     ring_expect(OP_WRITE, REG_SHARE, 32'd48, OP_OK, 32'd48, "SHARE0 back to 48");
