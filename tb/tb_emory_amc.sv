@@ -203,6 +203,8 @@ module tb_emory_amc;
   int     latency_max = 0;
   int     latency_samples = 0;
   bit     measure_latency = 0;
+  bit     record_accepts = 0;
+  longint accept_cycles[$];
 
   // totals since the last main reset, for the counters
   longint counted_requests  [PORTS];
@@ -506,6 +508,8 @@ module tb_emory_amc;
     end
     cmd_port[c.index] = found;
     port_sequence.push_back(found);
+    if (record_accepts)
+      accept_cycles.push_back(c.cycle);
     if (c.write) begin
       counted_writes[found]++;
       total_writes[found]++;
@@ -1030,6 +1034,34 @@ module tb_emory_amc;
 
   // runs
 
+  // a grant stall, then the macro's transfers and ready cycles between skip and window cycles after cmd_ready rises
+  task automatic grant_stall(int stall, int skip, int window, output longint delay, output int taken,
+                             output int ready_cycles);
+    longint rise;
+    longint stalls_before;
+    @(negedge clk);
+    force_stall = 1;
+    wait_cycles(stall);
+    @(negedge clk);
+    force_stall = 0;
+    take_commands();
+    accept_cycles.delete();
+    record_accepts = 1;
+    // the macro model raises cmd_ready on the next edge
+    rise = cycle + 1;
+    repeat (skip + 1) @(negedge clk);
+    stalls_before = stall_cycles;
+    repeat (window - skip) @(negedge clk);
+    take_commands();
+    record_accepts = 0;
+    ready_cycles = window - skip - int'(stall_cycles - stalls_before);
+    delay = accept_cycles.size() > 0 ? accept_cycles[0] - rise : -1;
+    taken = 0;
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] > rise + skip && accept_cycles[i] <= rise + window)
+        taken++;
+  endtask
+
   task automatic run_workload();
     longint c0;
     longint c1;
@@ -1037,7 +1069,7 @@ module tb_emory_amc;
     longint t1;
     real rate;
     load_set("workload", 0);
-    start_ports(4'hF, 6);
+    start_ports(4'hF, 8);
     while (accepted < 200)
       @(posedge clk);
     c0 = accepted;
@@ -1048,6 +1080,17 @@ module tb_emory_amc;
     c1 = accepted;
     t1 = cycle;
     $display("FIGURE power_to_ns %0d", longint'($realtime));
+    // four backlogged ports after a long grant stall: one transfer in every cycle of cmd_ready high
+    begin
+      longint delay;
+      int taken;
+      int ready_cycles;
+      grant_stall(200, 16, 316, delay, taken, ready_cycles);
+      $display("workload: first transfer %0d cycles after cmd_ready rose from a grant stall of 200 cycles", delay);
+      if (taken != ready_cycles || ready_cycles != 300)
+        fail($sformatf("workload: %0d transfers in %0d cycles with cmd_ready high after a grant stall", taken,
+                       ready_cycles));
+    end
     wait_done(20000, "workload");
     rate = real'(c1 - c0) / real'(t1 - t0);
     $display("FIGURE burst_rate %0.4f", rate);
@@ -1081,7 +1124,7 @@ module tb_emory_amc;
     real rate;
     real want;
     load_set("stream", 0);
-    start_ports(4'h1, 12);
+    start_ports(4'h1, 20);
     while (accepted < 100)
       @(posedge clk);
     c0 = accepted;
@@ -1090,6 +1133,19 @@ module tb_emory_amc;
       @(posedge clk);
     c1 = accepted;
     t1 = cycle;
+    // one port after a long grant stall, once the queued bursts have gone
+    begin
+      longint delay;
+      int taken;
+      int ready_cycles;
+      real after;
+      grant_stall(200, 100, 300, delay, taken, ready_cycles);
+      after = real'(taken) / real'(ready_cycles);
+      $display("stream: first transfer %0d cycles after cmd_ready rose from a grant stall of 200 cycles, rate %0.4f from 100 cycles on",
+               delay, after);
+      if (after < 0.98 * real'(words_per_pass) / 16.0 || after > real'(words_per_pass) / 16.0 + 0.02)
+        fail($sformatf("stream: rate %0.4f after a grant stall", after));
+    end
     wait_done(20000, "stream");
     rate = real'(c1 - c0) / real'(t1 - t0);
     want = real'(words_per_pass) / 16.0;
