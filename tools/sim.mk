@@ -81,3 +81,41 @@ bench-sim: $(TB_SIM_DIR)/files.f
 	$(call tb_run_all,$(TB_SIM_DIR),$(TB_SIM))
 
 bench: bench-verilator bench-sim
+
+# four-state start from X in the simulator: no control output unknown after reset;
+# FS_RTL_DIR points the run at another copy of the RTL
+FS_DIR := $(TB_BUILD)/fourstate
+FS_RTL_DIR ?= rtl
+FS_SOURCES := tb/amc_tb_pkg.sv tb/hbm_mc_phy_model.sv tests/fourstate/tb_fourstate.sv $(TB_MODELS) \
+	$(patsubst rtl/%,$(FS_RTL_DIR)/%,$(TB_RTL))
+
+.PHONY: fourstate
+fourstate:
+	@mkdir -p $(FS_DIR)
+	@printf '%s\n' $(FS_SOURCES) > $(FS_DIR)/files.f
+	poppy sim -f $(FS_DIR)/files.f -I$(FS_RTL_DIR) --top tb_fourstate --timescale 1ns/1ps --threads 1 \
+		--build-threads $(TB_THREADS) --cache $(FS_DIR)/cache --seed 1 > $(FS_DIR)/run.log 2>&1; \
+	code=$$?; grep -E '^fourstate|FOURSTATE|ERROR' $(FS_DIR)/run.log | head -40; \
+	test $$code -eq 0 && grep -qx 'FOURSTATE PASS' $(FS_DIR)/run.log && ! grep -q '^ERROR\|FOURSTATE FAIL' $(FS_DIR)/run.log
+
+# scan shift through every chain of each level's latest netlist, from an all-X start;
+# SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST point a run at other netlists
+SCAN_DIR := $(TB_BUILD)/scan
+SCAN_FLOW := $(or $(FLOW_OUT),build/flow)
+
+define scan_run
+tclsh tests/scan/scan_setup.tcl $(1) $(SCAN_FLOW) $(SCAN_DIR)/$(1) "$(SCAN_SLICE_NETLIST)" "$(SCAN_TOP_NETLIST)"
+poppy sim -f $(SCAN_DIR)/$(1)/files.f -f $(SCAN_DIR)/$(1)/args.f --top $(2) --timescale 1ns/1ps -nospecify \
+	--threads 1 --build-threads $(TB_THREADS) --cache $(SCAN_DIR)/$(1)/cache --seed 1 > $(SCAN_DIR)/$(1)/run.log 2>&1; \
+code=$$?; grep -E '^scan|SCAN|ERROR' $(SCAN_DIR)/$(1)/run.log | head -40; \
+test $$code -eq 0 && grep -qx 'SCAN PASS' $(SCAN_DIR)/$(1)/run.log && ! grep -q '^ERROR\|SCAN FAIL' $(SCAN_DIR)/$(1)/run.log
+endef
+
+.PHONY: scan scan-slice scan-top
+scan-slice:
+	$(call scan_run,amc_slice,tb_scan_slice)
+
+scan-top:
+	$(call scan_run,emory_amc,tb_scan_top)
+
+scan: scan-slice scan-top
