@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 
-// drives a different bit stream into every chain and checks that each scan
-// output repeats its stream after the chain's length; every stage of an SDFH
-// chain inverts, so an odd length returns the stream inverted
 module scan_flush #(
   parameter int CHAINS = 4
 ) (
@@ -65,6 +62,7 @@ module scan_flush #(
           unknown_before[c]++;
         if (shifts >= length[c] && shifts < length[c] + CHECKED) begin
           logic expected;
+          // every SDFH stage gives out QN, so an odd length returns the stream inverted
           expected = stream[c][shifts - length[c]] ^ length[c][0];
           if (scan_out[c] === expected) begin
             matched[c]++;

@@ -1,11 +1,11 @@
-# usage: tclsh scan_setup.tcl LEVEL FLOW_DIR OUT_DIR ?SLICE_NETLIST? ?TOP_NETLIST?
-# writes OUT_DIR/files.f and OUT_DIR/args.f for the scan shift simulation of LEVEL
-
 proc fail {message} {
     puts stderr "scan: error: $message"
     exit 1
 }
 
+if {[llength $argv] < 3 || [llength $argv] > 5} {
+    fail "arguments: LEVEL FLOW_DIR OUT_DIR ?SLICE_NETLIST? ?TOP_NETLIST?"
+}
 lassign $argv level flow_dir out_dir slice_override top_override
 if {$level ni {amc_slice emory_amc}} {
     fail "level must be amc_slice or emory_amc, not '$level'"
