@@ -12,12 +12,14 @@ if {$level ni {amc_slice emory_amc}} {
 }
 file mkdir $out_dir
 
-# the latest netlist of a level: routed if it exists, else placed
+# the latest netlist of a level: routed if it was written after the chains were stitched, else placed
 proc level_netlist {flow_dir level override} {
+    set routed $flow_dir/$level/final.v
+    set report $flow_dir/$level/reports/scan_chains.rpt
     if {$override ne ""} {
         set netlist $override
-    } elseif {[file exists $flow_dir/$level/final.v]} {
-        set netlist $flow_dir/$level/final.v
+    } elseif {[file exists $routed] && [file exists $report] && [file mtime $routed] >= [file mtime $report]} {
+        set netlist $routed
     } else {
         set netlist $flow_dir/$level/4_place.v
     }
