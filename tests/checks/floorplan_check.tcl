@@ -9,7 +9,7 @@ proc report {passed name figure} {
 
 # a check whose body stops with an error has not run, and fails
 proc check {name body} {
-    if {[catch {uplevel #0 $body} result]} {
+    if {[catch {uplevel #0 $body} result] == 1} {
         report 0 $name "could not run: [lindex [split $result \n] 0]"
         return
     }
@@ -37,13 +37,13 @@ check inputs {
         }
     }
     close $def_channel
-    if {$level eq "unknown"} {
-        error "$def_file names no design"
+    set level_flows {amc_slice flow/slice emory_amc flow/top}
+    if {![dict exists $level_flows $level]} {
+        error "$def_file holds the design $level, which is no level of the project"
     }
+    set flow_dir [dict get $level_flows $level]
     if {[info exists env(FLOORPLAN_FLOW)]} {
         set flow_dir $env(FLOORPLAN_FLOW)
-    } else {
-        set flow_dir [dict get {amc_slice flow/slice emory_amc flow/top} $level]
     }
     foreach name {config.tcl floorplan.tcl} {
         if {![file exists $flow_dir/$name]} {
@@ -236,6 +236,58 @@ foreach inst [$block getInsts] {
         lappend standard_cells $inst
     }
 }
+
+# keep-outs around the macros, each as wide as the flow's setting
+set keep_outs [dict get {
+    amc_slice {memory_master memory_halo}
+    emory_amc {macro_master macro_halo memory_master memory_halo}
+} $level]
+check keep-out {
+    set macro_boxes {}
+    set kinds {}
+    foreach {master_setting halo_setting} $keep_outs {
+        set master_name [setting $master_setting]
+        set halo [setting $halo_setting]
+        set placed [instances_of $master_name]
+        if {[llength $placed] == 0} {
+            error "no $master_name placed"
+        }
+        foreach inst $placed {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName] $halo $master_name]
+        }
+        dict set kinds $master_name [list [llength $placed] $halo 1e9]
+    }
+    set intruders {}
+    foreach inst $standard_cells {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach macro_box $macro_boxes {
+            lassign $macro_box mx0 my0 mx1 my1 macro_name halo master_name
+            set gap [microns [expr {max($mx0 - $x1, $x0 - $mx1, $my0 - $y1, $y0 - $my1)}]]
+            if {$gap < [lindex [dict get $kinds $master_name] 2]} {
+                dict set kinds $master_name [lreplace [dict get $kinds $master_name] 2 2 $gap]
+            }
+            if {$gap < $halo - 1e-6} {
+                lappend intruders "[$inst getName] [format %.3f $gap] um from $macro_name"
+            }
+        }
+    }
+    set parts {}
+    dict for {master_name kind} $kinds {
+        lassign $kind count halo nearest
+        lappend parts [format "%d %s, nearest standard cell %.3f um away, keep-out %.3f um" $count $master_name $nearest $halo]
+    }
+    set figure [join $parts {; }]
+    if {[llength $intruders] > 0} {
+        append figure ", [llength $intruders] cells inside (" [join [lrange $intruders 0 2] {; }] ")"
+    }
+    list [expr {[llength $intruders] == 0}] $figure
+}
+
 if {$level eq "amc_slice"} {
 
     # utilization
@@ -259,43 +311,6 @@ if {$level eq "amc_slice"} {
         list [expr {abs($utilization - $target) <= $utilization_tolerance}] [format \
             "%.2f%% (cells %.1f um2, memories %.1f um2, core %.3f x %.3f um), target %.1f%% within %.1f points" \
             $utilization $cell_area $memory_area [microns [$core dx]] [microns [$core dy]] $target $utilization_tolerance]
-    }
-
-    # keep-out around the memories
-    check "memory keep-out" {
-        set halo [setting memory_halo]
-        set memories [instances_of [setting memory_master]]
-        if {[llength $memories] == 0} {
-            error "no [setting memory_master] placed"
-        }
-        set memory_boxes {}
-        foreach inst $memories {
-            set box [$inst getBBox]
-            lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
-        }
-        set nearest 1e9
-        set intruders {}
-        foreach inst $standard_cells {
-            set box [$inst getBBox]
-            set x0 [$box xMin]
-            set y0 [$box yMin]
-            set x1 [$box xMax]
-            set y1 [$box yMax]
-            foreach memory_box $memory_boxes {
-                lassign $memory_box mx0 my0 mx1 my1 memory_name
-                set gap [microns [expr {max($mx0 - $x1, $x0 - $mx1, $my0 - $y1, $y0 - $my1)}]]
-                set nearest [expr {min($nearest, $gap)}]
-                if {$gap < $halo - 1e-6} {
-                    lappend intruders "[$inst getName] [format %.3f $gap] um from $memory_name"
-                }
-            }
-        }
-        set figure [format "%d memories, nearest standard cell %.3f um away, keep-out %.3f um" \
-            [llength $memories] $nearest $halo]
-        if {[llength $intruders] > 0} {
-            append figure ", [llength $intruders] cells inside (" [join [lrange $intruders 0 2] {; }] ")"
-        }
-        list [expr {[llength $intruders] == 0}] $figure
     }
 
     # pin sides
@@ -395,6 +410,7 @@ if {$level eq "amc_slice"} {
 
         set chains [dict create]
         set on_chain [dict create]
+        set whole 0
         foreach chain $scan_inputs {
             set order {}
             set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -410,6 +426,8 @@ if {$level eq "amc_slice"} {
                 if {$kind eq "port"} {
                     if {[$object getName] ne "scan_out\[$chain\]"} {
                         lappend chain_faults "chain $chain ends at [$object getName]"
+                    } else {
+                        incr whole
                     }
                     break
                 }
@@ -426,7 +444,7 @@ if {$level eq "amc_slice"} {
         }
 
         set lengths [lmap order [dict values $chains] {llength $order}]
-        set figure "[dict size $chains] of $chain_count chains traced, lengths [join $lengths {, }]"
+        set figure "$whole of $chain_count chains traced from scan_in to scan_out, lengths [join $lengths {, }]"
         if {[llength $chain_faults] > 0} {
             append figure " (" [join [lrange $chain_faults 0 2] {; }] ")"
         }
@@ -528,7 +546,216 @@ if {$level eq "amc_slice"} {
         list [expr {[dict size $scan_flops] > 0 && [llength $missing] == 0}] $figure
     }
 } else {
-    report 0 "level checks" "none are written for $level"
+
+    # outline
+    # an L in a 2:1 box with the north-east 40% x 50% notched
+    set outline_tolerance 0.005
+    check outline {
+        set points [[$block getDieAreaPolygon] getPoints]
+        set corners {}
+        for {set index 0} {$index < [$points size]} {incr index} {
+            set point [$points get $index]
+            lappend corners [list [$point x] [$point y]]
+        }
+        set corners [lsort -unique $corners]
+        set x0 [$die xMin]
+        set y0 [$die yMin]
+        set x1 [$die xMax]
+        set y1 [$die yMax]
+        set inner {}
+        foreach corner $corners {
+            lassign $corner x y
+            if {$x != $x0 && $x != $x1 && $y != $y0 && $y != $y1} {
+                lappend inner $corner
+            }
+        }
+        set l_shape [expr {[llength $corners] == 6 && [llength $inner] == 1 && [list $x1 $y1] ni $corners
+            && [list $x0 $y0] in $corners && [list $x0 $y1] in $corners && [list $x1 $y0] in $corners}]
+        if {$l_shape} {
+            lassign [lindex $inner 0] notch_x notch_y
+            set l_shape [expr {[list $notch_x $y1] in $corners && [list $x1 $notch_y] in $corners}]
+        }
+        if {!$l_shape} {
+            return [list 0 "corners [lmap corner $corners {format (%.3f,%.3f) {*}[lmap value $corner {microns $value}]}],\
+                no L notched in the north-east"]
+        }
+        set aspect [expr {double($x1 - $x0) / ($y1 - $y0)}]
+        set notch_width_share [expr {double($x1 - $notch_x) / ($x1 - $x0)}]
+        set notch_height_share [expr {double($y1 - $notch_y) / ($y1 - $y0)}]
+        list [expr {abs($aspect - 2.0) <= 2.0 * $outline_tolerance && abs($notch_width_share - 0.4) <= $outline_tolerance
+                && abs($notch_height_share - 0.5) <= $outline_tolerance}] \
+            [format "%.3f x %.3f um box (%.3f:1), notch %.3f x %.3f um (%.1f%% x %.1f%%) from (%.3f, %.3f)" \
+                [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] $aspect \
+                [microns [expr {$x1 - $notch_x}]] [microns [expr {$y1 - $notch_y}]] \
+                [expr {100 * $notch_width_share}] [expr {100 * $notch_height_share}] [microns $notch_x] [microns $notch_y]]
+    }
+
+    check "notch free" {
+        set inside {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+                lappend inside [$inst getName]
+            }
+        }
+        set figure "[llength $inside] instances in the notch"
+        if {[llength $inside] > 0} {
+            append figure " (" [join [lrange $inside 0 2] {, }] ")"
+        }
+        list [expr {[llength $inside] == 0}] $figure
+    }
+
+    # slices
+    set slice_orientations {u_slice0 MY u_slice1 R0 u_slice2 MY u_slice3 R0}
+    check "slice orientation" {
+        set found {}
+        set wrong 0
+        dict for {name orientation} $slice_orientations {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "no $name"
+            }
+            lappend found "$name [$inst getOrient]"
+            if {[$inst getOrient] ne $orientation} {
+                incr wrong
+            }
+        }
+        list [expr {$wrong == 0}] "[join $found {, }], $wrong turned wrong"
+    }
+
+    # channels between the columns and between the rows
+    set channel_limit 12.0
+    check "slice channels" {
+        set widths {}
+        set faults 0
+        foreach {first second axis} {u_slice0 u_slice3 x u_slice1 u_slice2 x u_slice1 u_slice0 y u_slice2 u_slice3 y} {
+            set first_box [[$block findInst $first] getBBox]
+            set second_box [[$block findInst $second] getBBox]
+            if {$axis eq "x"} {
+                set width [microns [expr {[$second_box xMin] - [$first_box xMax]}]]
+            } else {
+                set width [microns [expr {[$second_box yMin] - [$first_box yMax]}]]
+            }
+            lappend widths [format "%s-%s %.3f um" $first $second $width]
+            if {$width <= 0 || $width > $channel_limit} {
+                incr faults
+            }
+        }
+        list [expr {$faults == 0}] "[join $widths {, }], at most $channel_limit um"
+    }
+
+    # controller and PHY macro
+    # on the south edge, within the core margin and its placement grid
+    set macro_edge_distance 2.0
+    set macro_pin_depth 1.0
+    check "macro place" {
+        set macros_found [instances_of [setting macro_master]]
+        if {[llength $macros_found] != 1} {
+            error "[llength $macros_found] [setting macro_master] placed"
+        }
+        set macro [lindex $macros_found 0]
+        set box [$macro getBBox]
+        set south_gap [microns [expr {[$box yMin] - [$die yMin]}]]
+        set pins 0
+        set deepest 0
+        foreach iterm [$macro getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            incr pins
+            set deepest [expr {max($deepest, [microns [expr {[$box yMax] - [[$iterm getBBox] yMin]}]])}]
+        }
+        list [expr {$south_gap <= $macro_edge_distance && [$box xMin] >= $notch_x && [$box xMax] <= [$die xMax]
+                && $pins > 0 && $deepest <= $macro_pin_depth}] \
+            [format "%s %.3f um from the south edge, x %.3f to %.3f um under the notch from %.3f um, %d signal pins within %.3f um of its north edge" \
+                [$macro getName] $south_gap [microns [$box xMin]] [microns [$box xMax]] [microns $notch_x] $pins $deepest]
+    }
+
+    # link pins in slice order along the north edge, then slice 3's return link down the notch's west edge
+    check "link pins" {
+        set spans [dict create]
+        set notch_pins 0
+        set notch_span {}
+        set misplaced {}
+        foreach bterm [$block getBTerms] {
+            if {![regexp {^(req|rsp)(\d)_} [$bterm getName] -> kind slice]} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set name [$bterm getName]
+            if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+                lappend misplaced "$name unplaced"
+            } elseif {$kind eq "rsp" && $slice == 3} {
+                if {[$box xMax] != $notch_x || [$box yMin] < $notch_y || [$box yMax] > [$die yMax]} {
+                    lappend misplaced [format "%s at (%.3f, %.3f)" $name [microns [$box xMin]] [microns [$box yMin]]]
+                } else {
+                    incr notch_pins
+                    lappend notch_span [$box yMin]
+                }
+            } elseif {[$box yMax] != [$die yMax] || [$box xMax] > $notch_x} {
+                lappend misplaced [format "%s at (%.3f, %.3f)" $name [microns [$box xMin]] [microns [$box yMin]]]
+            } else {
+                if {![dict exists $spans $slice]} {
+                    dict set spans $slice [list [$box xMin] [$box xMax]]
+                }
+                lassign [dict get $spans $slice] west east
+                dict set spans $slice [list [expr {min($west, [$box xMin])}] [expr {max($east, [$box xMax])}]]
+            }
+        }
+        set order_faults 0
+        set parts {}
+        foreach slice {0 1 2 3} {
+            if {![dict exists $spans $slice]} {
+                error "no link pin of slice $slice on the north edge"
+            }
+            lassign [dict get $spans $slice] west east
+            lappend parts [format "slice %d %.3f to %.3f um" $slice [microns $west] [microns $east]]
+            if {$slice > 0 && $west <= [lindex [dict get $spans [expr {$slice - 1}]] 1]} {
+                incr order_faults
+            }
+        }
+        if {$notch_pins == 0} {
+            error "no rsp3 pin on the notch's west edge"
+        }
+        set figure [format "north %s; %d rsp3 pins on the notch's west edge from y = %.3f to %.3f um" [join $parts {, }] \
+            $notch_pins [microns [tcl::mathfunc::min {*}$notch_span]] [microns [tcl::mathfunc::max {*}$notch_span]]]
+        if {$order_faults > 0} {
+            append figure ", $order_faults slices out of order"
+        }
+        if {[llength $misplaced] > 0} {
+            append figure ", [llength $misplaced] misplaced (" [join [lrange $misplaced 0 2] {; }] ")"
+        }
+        list [expr {$order_faults == 0 && [llength $misplaced] == 0}] $figure
+    }
+
+    # the ring and the clocks enter on the west edge, the ring leaves on the east edge
+    check "ring pins" {
+        set west 0
+        set east 0
+        set misplaced {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            set box [$bterm getBBox]
+            if {[regexp {^(ring_in_|clk$|ring_clk$)} $name]} {
+                if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$box xMin] != [$die xMin]} {
+                    lappend misplaced $name
+                } else {
+                    incr west
+                }
+            } elseif {[regexp {^ring_out_} $name]} {
+                if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$box xMax] != [$die xMax]} {
+                    lappend misplaced $name
+                } else {
+                    incr east
+                }
+            }
+        }
+        set figure "$west ring input and clock pins west, $east ring output pins east"
+        if {[llength $misplaced] > 0} {
+            append figure ", [llength $misplaced] misplaced (" [join [lrange $misplaced 0 2] {, }] ")"
+        }
+        list [expr {$west > 0 && $east > 0 && [llength $misplaced] == 0}] $figure
+    }
 }
 
 # routing layers of the flow's settings and of its stage scripts
