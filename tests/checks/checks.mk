@@ -1,11 +1,12 @@
-# the check of the placed design against the floorplan and scan targets
+# the check of the placed design against the floorplan and scan targets, and
+# the faults that it must catch
 
 FLOORPLAN_TOOL ?= openroad
 FLOORPLAN_THREADS ?= 2
 CHECKS_OUT ?= build/checks
 FLOORPLAN_RUN = $(FLOORPLAN_TOOL) -threads $(FLOORPLAN_THREADS) -no_init -exit
 
-.PHONY: ci-floorplan-check
+.PHONY: ci-floorplan-check floorplan-check-top floorplan-check-faults floorplan-check-top-faults
 
 # the lines of the checks are shown, the whole log is kept
 define floorplan_check
@@ -19,3 +20,58 @@ endef
 
 ci-floorplan-check: $(FLOW_SLICE)/4_place.def
 	$(call floorplan_check,$<,$(amc_slice_SDC),amc_slice)
+
+# the top is placed outside continuous integration
+floorplan-check-top: $(FLOW_TOP)/4_place.def
+	$(call floorplan_check,$<,$(emory_amc_SDC),emory_amc)
+
+# each fault is made in a copy of a placed level or of its flow settings, and
+# counts as caught only when the check fails on the item it aims at
+amc_slice_FAULTS := link_pin_south link_pin_west spine_pin_north memory_rotated cell_in_keepout \
+	chain_cut chains_unbalanced chain_outputs_swapped non_scan_flop scan_enable_open chain_end_synchronizer \
+	utilization_setting routing_layer_setting routing_layer_script
+emory_amc_FAULTS := outline_box cell_in_notch slice_turned channel_wide macro_lifted link_out_of_order \
+	notch_link_north ring_in_east cell_in_keepout routing_layer_setting
+fault_results = $(foreach fault,$($(1)_FAULTS),$(CHECKS_OUT)/faults/$(1)/$(fault)/result)
+
+floorplan-check-faults: $(call fault_results,amc_slice)
+	$(call fault_summary,amc_slice)
+
+floorplan-check-top-faults: $(call fault_results,emory_amc)
+	$(call fault_summary,emory_amc)
+
+define fault_summary
+	@cat $^
+	@echo "$(1): $$(cat $^ | grep -c '^CAUGHT') of $(words $($(1)_FAULTS)) faults caught"
+	@! grep -q '^MISSED' $^
+endef
+
+define fault_run
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@if ! FAULT=$* FAULT_DIR=$(@D) FLOORPLAN_DEF=$< FLOORPLAN_FLOW=$(2) FLOORPLAN_SDC='$(3)' \
+			$(FLOORPLAN_RUN) tests/checks/floorplan_faults.tcl > $(@D)/fault.log 2>&1; then \
+		echo "MISSED $(1) $*: the fault could not be made" > $@; \
+	elif ( . $(@D)/fault.env; export FLOORPLAN_DEF FLOORPLAN_FLOW FLOORPLAN_SDC FLOW_BUILD; \
+			$(FLOORPLAN_RUN) tests/checks/floorplan_check.tcl > $(@D)/check.log 2>&1 ); then \
+		echo "MISSED $(1) $*: the check passed" > $@; \
+	else \
+		. $(@D)/fault.env; \
+		if grep -q "^FAIL $$EXPECT:" $(@D)/check.log; then \
+			echo "CAUGHT $(1) $*: $$(grep "^FAIL $$EXPECT:" $(@D)/check.log)" > $@; \
+		else \
+			echo "MISSED $(1) $*: the check failed, but not on $$EXPECT" > $@; \
+		fi; \
+	fi
+	@cat $@
+endef
+
+FAULT_SCRIPTS := tests/checks/floorplan_faults.tcl tests/checks/floorplan_check.tcl
+
+$(CHECKS_OUT)/faults/amc_slice/%/result: $(FLOW_SLICE)/4_place.def $(FAULT_SCRIPTS) $(wildcard flow/slice/*.tcl) \
+		$(amc_slice_SDC_FILES)
+	$(call fault_run,amc_slice,flow/slice,$(amc_slice_SDC))
+
+$(CHECKS_OUT)/faults/emory_amc/%/result: $(FLOW_TOP)/4_place.def $(FAULT_SCRIPTS) $(wildcard flow/top/*.tcl) \
+		$(emory_amc_SDC_FILES)
+	$(call fault_run,emory_amc,flow/top,$(emory_amc_SDC))
