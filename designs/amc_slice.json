@@ -55,8 +55,8 @@
       "rtl/amc_sync.v",
       "rtl/amc_type_fifo.v",
       "rtl/emory_amc.v",
-      "rtl/hbm_mc_phy.v",
       "tb/amc_tb_pkg.sv",
+      "tb/hbm_mc_phy_model.sv",
       "tb/tb_emory_amc.sv"
     ],
     "inc": [
