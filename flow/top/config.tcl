@@ -1,0 +1,100 @@
+set design emory_amc
+set build_dir $env(FLOW_BUILD)
+set sdc_file $env(FLOW_SDC)
+set platform_dir $env(FLOW_HOME)/platforms/asap7
+set threads 4
+
+# the slice's abstract, written from its placed database
+set abstract_dir [file dirname $build_dir]/amc_slice/abstract
+if {[info exists env(FLOW_ABSTRACT)] && $env(FLOW_ABSTRACT) ne ""} {
+    set abstract_dir $env(FLOW_ABSTRACT)
+}
+set slice_master amc_slice
+set macro_master hbm_mc_phy
+set memory_master fakeregfile_64x64
+
+# libraries
+set lib_dir $platform_dir/lib/NLDM
+set lib_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend lib_files $lib_dir/asap7sc7p5t_[format $group $vt]
+    }
+}
+lappend lib_files $lib_dir/fakeregfile_64x64.lib views/hbm_mc_phy_ss.lib $abstract_dir/amc_slice_ss.lib
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $platform_dir/lef/fakeregfile_64x64.lef views/hbm_mc_phy.lef $abstract_dir/amc_slice.lef
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFL* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# outline
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set aspect 2.0
+set notch_width_share 0.4
+set notch_height_share 0.5
+set channel 12.0
+set north_margin 20.0
+set corridor 12.0
+set usable_tracks_per_um 27.0
+set macro_halo 4.0
+set macro_grid 0.192
+set memory_halo 2.0
+set memory_gap 1.08
+set slice_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 24
+set tie_separation 5
+set pin_buffer BUFx4_ASAP7_75t_R
+set pin_buffer_rows 4
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# pins, on the platform's tracks (offset and pitch)
+set track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M7 {0.016 0.064}}
+set link_layer M5
+set over_slice_layer M7
+set notch_layer M4
+set side_layer M4
+set pin_edge_margin 2.0
+set over_slice_track_share 0.75
+
+# power grid
+set rail_width 0.018
+set strap_width_m7 0.544
+set strap_pitch_m7 10.8
+set slice_strap_pitch_m7 21.6
+set strap_width_m8 1.6
+set strap_pitch_m8 20.0
+set strap_width_m9 1.6
+set strap_pitch_m9 20.0
+set macro_supply_strip 10.0
+
+# bump sites on M9, an assumption until the package's bump map is fixed: one
+# site every 40 um along each M9 strap of its net, the VDD and VSS columns
+# 20 um apart, so each rail has a site per 40 x 40 um
+set bump_pitch 40.0
+
+# scan
+set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(\w+)$}
+set scan_twin_name {SDFHx\1_ASAP7_75t_\2}
+set sync_first_stage {(^|\.)stage1(_n)?(\$|$)}
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_strip_height 5.4
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_leaf_fanout 24
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_fanout 8
+set scan_chains {clk {16 17 18} ring_clk {19}}
+
+# placement
+set branch_buffer BUFx4_ASAP7_75t_R
+set branch_depth 3.0
+set long_net_layers M6-M7
+set place_seed 1
+set place_density 0.45
+set max_fanout 24

@@ -1,0 +1,306 @@
+source [file dirname [info script]]/config.tcl
+set_thread_count $threads
+
+foreach file $lib_files {
+    read_liberty $file
+}
+read_db $build_dir/3_scan.odb
+source [file dirname [info script]]/../read_constraints.tcl
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# first placement, which gives the scan order; the rows keep the cells in the
+# strip, the hub, the corridor and the north margin
+global_placement -density $place_density -random_seed $place_seed
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# return bus branches
+# an upper slice takes each return bus bit through a buffer of its own in the
+# strip below its pin, so the branch climbs straight over the lower slice on
+# M7, and the shared net stays in the strip instead of running along the row
+# channel from one upper slice to the other
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slices [list $inst [[$inst getBBox] yMin]]
+    }
+}
+set slices [lsort -integer -index 1 $slices]
+set strip_top [lindex $slices 0 1]
+set branch_y [expr {$strip_top - int($branch_depth * $dbu)}]
+set branches 0
+foreach entry [lrange $slices 2 end] {
+    set slice [lindex $entry 0]
+    foreach iterm [$slice getITerms] {
+        if {![string match ret_data* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set name "ret_branch_[$slice getName]_[regsub -all {[^0-9]} [[$iterm getMTerm] getName] {}]"
+        set buffer [odb::dbInst_create $block [$db findMaster $branch_buffer] $name]
+        set branch_net [odb::dbNet_create $block $name]
+        $iterm disconnect
+        $iterm connect $branch_net
+        [$buffer findITerm Y] connect $branch_net
+        [$buffer findITerm A] connect $net
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $branch_y
+        $buffer setPlacementStatus PLACED
+        incr branches
+    }
+}
+global_connect
+puts "return bus branches: $branches"
+
+# clock domains
+# the flops of a domain are found from its clock port through the clock
+# gates and any buffers on the way
+proc domain_flops {block clock} {
+    set flops {}
+    set nets [list [[$block findBTerm $clock] getNet]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend flops $inst
+            } elseif {[regexp {^(ICG|BUF|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# chains
+# each clock's flops are cut into bands across the height, one a chain, and
+# each band is walked west to east in columns, up one and down the next, so
+# a chain starts near its scan input on the west edge and ends near its scan
+# output on the east edge
+set strip [expr {int($scan_strip_height * $dbu)}]
+set chains {}
+dict for {clock chain_numbers} $scan_chains {
+    set flops {}
+    foreach inst [domain_flops $block $clock] {
+        lappend flops [concat $inst [center $inst]]
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set count [llength $chain_numbers]
+    set chain_length [expr {int(ceil([llength $flops] / double($count)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set band [lrange $flops [expr {$index * $chain_length}] [expr {($index + 1) * $chain_length - 1}]]
+        set columns [dict create]
+        foreach flop $band {
+            dict lappend columns [expr {[lindex $flop 1] / $strip}] $flop
+        }
+        set order {}
+        set down 0
+        foreach key [lsort -integer [dict keys $columns]] {
+            set column [lsort -integer -index 2 [dict get $columns $key]]
+            if {$down} {
+                set column [lreverse $column]
+            }
+            set down [expr {!$down}]
+            foreach flop $column {
+                lappend order [lindex $flop 0]
+            }
+        }
+
+        # no chain ends on the first stage of a synchronizer
+        set last [expr {[llength $order] - 1}]
+        while {$last > 0 && [regexp $sync_first_stage [[lindex $order $last] getName]]} {
+            incr last -1
+        }
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+        lappend chains [lindex $chain_numbers $index] $clock $order
+    }
+}
+
+# each QN feeds the next SI, so every stage inverts the shifted data
+set chain_file [open $build_dir/reports/scan_chains.rpt w]
+foreach {chain clock order} $chains {
+    set previous [port_net $block "scan_in\[$chain\]"]
+    puts $chain_file "chain $chain clock $clock length [llength $order] from scan_in\[$chain\] to scan_out\[$chain\]"
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $block $inst QN]
+        puts $chain_file [$inst getName]
+    }
+
+    # the scan output is tied low in the netlist: the port leaves its tie for
+    # a buffer after the last flop, and a tie left without loads goes
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tied_net [$bterm getNet]
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    $bterm connect $out_net
+    if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$tied_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$tied_net getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $tied_net
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    lassign [center [lindex $order end]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+close $chain_file
+
+# scan enable tree
+# the enable pins are split by halves, alternately across x and y, until each
+# group fits one buffer; each level of buffers is split the same way, with
+# fewer and stronger buffers above the leaves
+proc split_groups {items limit axis} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$axis + 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit [expr {1 - $axis}]] \
+        [split_groups [lrange $sorted $half end] $limit [expr {1 - $axis}]]]
+}
+
+set enable_net [port_net $block scan_en]
+set sinks {}
+foreach iterm [$enable_net getITerms] {
+    lappend sinks [concat $iterm [center [$iterm getInst]]]
+}
+set level 0
+set fanout $scan_enable_leaf_fanout
+set master [$db findMaster $scan_enable_leaf_buffer]
+while {[llength $sinks] > $fanout} {
+    set drivers {}
+    set group_index 0
+    foreach group [split_groups $sinks $fanout 0] {
+        set name "scan_en_tree_${level}_$group_index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+            set x [expr {$x + [lindex $sink 1]}]
+            set y [expr {$y + [lindex $sink 2]}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $enable_net
+        lappend drivers [list [$buffer findITerm A] $x $y]
+        incr group_index
+    }
+    set sinks $drivers
+    set fanout $scan_enable_fanout
+    set master [$db findMaster $scan_enable_buffer]
+    incr level
+}
+
+# the tree's nets keep their shape through repair, which may only size its buffers
+set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+global_connect
+
+# the scan and event wires of the slices cross the die to its edges and the
+# ring node, so they take the upper layers, whose wires are faster
+set long_nets {}
+foreach entry $slices {
+    foreach iterm [[lindex $entry 0] getITerms] {
+        if {![regexp {^(scan_in|scan_out|evt_)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend long_nets [[$iterm getNet] getName]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[string match pin_buffer_* [[$other getInst] getName]]} {
+                lappend long_nets [[[[$other getInst] findITerm Y] getNet] getName]
+            }
+        }
+    }
+}
+set_net_routing -layers $long_net_layers [get_nets $long_nets]
+
+# timing-driven placement and repair
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+improve_placement
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+write_verilog -remove_cells [list $tap_master] $build_dir/4_place.v
+
+set stage place
+set cells_placed 1
+source [file dirname [info script]]/../report_stage.tcl
+
+# the stage report counts the slices and the macro as memories over the
+# whole bounding box, so the top's utilization is also given as the
+# standard cells' share of its rows
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+}
+set figures_file [open $report_base.figures a]
+puts $figures_file "row_area_um2 [format %.1f $row_area]"
+puts $figures_file "row_utilization_pct [format %.2f [expr {100.0 * $cell_area / $row_area}]]"
+close $figures_file
