@@ -2,7 +2,7 @@
 # the faults that it must catch
 
 FLOORPLAN_TOOL ?= openroad
-FLOORPLAN_THREADS ?= 2
+FLOORPLAN_THREADS ?= 1
 CHECKS_OUT ?= build/checks
 FLOORPLAN_RUN = $(FLOORPLAN_TOOL) -threads $(FLOORPLAN_THREADS) -no_init -exit
 

@@ -759,14 +759,18 @@ if {$level eq "amc_slice"} {
 }
 
 # routing layers of the flow's settings and of its stage scripts
-set top_layers {amc_slice 6 emory_amc 7}
+# signals and clocks stay within the level's routing layers; any other layer
+# that a setting names may reach the level's top supply layer
+set top_layers {amc_slice {6 6} emory_amc {7 9}}
 set bottom_layer 2
 check "routing layers" {
-    set top_layer [dict get $top_layers $level]
+    lassign [dict get $top_layers $level] top_layer top_supply_layer
     set layer_faults {}
-    lassign [split [setting signal_layers] -] low high
-    if {[layer_number $low] < $bottom_layer || [layer_number $high] > $top_layer} {
-        lappend layer_faults "signal_layers [setting signal_layers]"
+    foreach name {signal_layers clock_layers} {
+        lassign [split [setting $name] -] low high
+        if {[layer_number $low] < $bottom_layer || [layer_number $high] > $top_layer} {
+            lappend layer_faults "$name [setting $name]"
+        }
     }
 
     set highest 0
@@ -787,7 +791,7 @@ check "routing layers" {
                         continue
                     }
                     set highest [expr {max($highest, $number)}]
-                    if {$number > $top_layer} {
+                    if {$number > $top_supply_layer} {
                         lappend layer_faults "$name $item"
                     }
                 }
@@ -817,11 +821,12 @@ check "routing layers" {
         lappend layer_faults "no set_routing_layers in $flow_dir"
     }
 
-    set figure "signal [setting signal_layers] of M$bottom_layer-M$top_layer, highest layer in the settings M$highest\
-        ([join $named {, }]), $calls set_routing_layers calls"
+    set figure "signal [setting signal_layers] and clock [setting clock_layers] of M$bottom_layer-M$top_layer,\
+        highest layer in the settings M$highest of M$top_supply_layer ([join $named {, }]), $calls set_routing_layers calls"
     if {[llength $layer_faults] > 0} {
         append figure ", outside the range: " [join [lsort -unique $layer_faults] {; }]
     }
     list [expr {[llength $layer_faults] == 0}] $figure
 }
+
 finish
