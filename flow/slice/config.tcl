@@ -50,7 +50,9 @@ set clock_layers M4-M6
 set rail_width 0.018
 set row_pitch 0.54
 set strap_width_m5 0.12
-set strap_pitch_m5 5.4
+# the slice is fed over its M6 straps, so its drop lies in the rails and vias
+# between M5 straps; at 5.4 um the strong clock buffers saw about 0.8%
+set strap_pitch_m5 2.7
 set strap_width_m6 0.288
 set strap_pitch_m6 5.4
 set memory_strap_pitch_m5 1.8
@@ -74,6 +76,7 @@ set max_fanout 24
 
 # clock tree
 set clock_wire_layer M5
+set port_buffer BUFx2_ASAP7_75t_R
 set memory_clock_pins {wclk rclk}
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set memory_clock_offset 3.0

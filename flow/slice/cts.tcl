@@ -28,6 +28,28 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a buffer behind every input that meets anything else, kept through the
+# repairs, so the top's wire sees one known load
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+        incr port_buffers
+    }
+}
+puts "input ports given a buffer: $port_buffers"
+set_opt_config -keep_port_buffers 1
+
 # memories off the tree
 # the tree builder would give the memories a branch of their own, balanced
 # against the registers only roughly, so their clock pins wait until the
@@ -49,10 +71,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # memories onto the tree
 # Each memory gets a buffer of its own beside its clock pins, fed from the
 # clock input net of the nearest clock gate. Nearly every register sits
-# behind a clock gate, so the memory is clocked about one gate and subtree
-# ahead of the registers around it. The memories ask 50 ps of hold at every
-# corner, which the early clock covers where hold buffers would take a few
-# cells on each of some 850 inputs.
+# behind a clock gate and its subtree, so the memory is clocked a little ahead
+# of the registers around it. The memories ask 50 ps of hold at every corner,
+# which the early clock covers where hold buffers would take a few cells on
+# each of some 850 inputs.
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -81,7 +103,7 @@ foreach inst $memories {
     set feed [[$nearest findITerm CLK] getNet]
 
     set name memory_clock_$memory_index
-    set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -91,7 +113,7 @@ foreach inst $memories {
     }
     $buffer setLocation [expr {round($pin_x + $memory_clock_offset * $dbu)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts $memory_leaves [format "%s  %s from %s, the clock of %s at %.1f um" [$inst getName] $name [$feed getName] \
+    puts $memory_leaves [format "%s  %s from %s, the clock of %s at %.1f um" [$inst getName] ${name}_buffer [$feed getName] \
         [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
     incr memory_index
 }

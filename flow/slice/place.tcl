@@ -163,9 +163,8 @@ while {[llength $sinks] > 1} {
     set drivers {}
     set group_index 0
     foreach group [split_groups $sinks $fanout 0] {
-        set name "scan_en_tree_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$group_index"]
+        set net [odb::dbNet_create $block "scan_en_tree_${level}_$group_index"]
         [$buffer findITerm Y] connect $net
         set x 0
         set y 0
