@@ -50,6 +50,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 24
 set tie_separation 5
 set pin_buffer BUFx4_ASAP7_75t_R
+set clock_ports {clk ring_clk}
 set pin_buffer_rows 4
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -92,8 +93,6 @@ set scan_enable_fanout 8
 set scan_chains {clk {16 17 18} ring_clk {19}}
 
 # placement
-set branch_buffer BUFx4_ASAP7_75t_R
-set branch_depth 3.0
 set long_net_layers M6-M7
 set place_seed 1
 set place_density 0.45

@@ -403,10 +403,10 @@ foreach tie_port [dict keys $tie_ports] {
 }
 
 # buffers at the slice pins
-# a slice output whose wire crosses the other slice of its column gets a
-# buffer in the channel row beside its pin, since a slice drives only a
-# short load; the buffers are fixed, and each takes the free site nearest
-# its pin in the rows closest to the slice edge
+# a slice drives and takes only a short wire, so a spine or link wire that
+# crosses the other slice of its column gets a buffer at its end; the
+# buffers are fixed, and each takes the free site nearest its pin in the
+# rows closest to the edge
 proc row_intervals {block rows} {
     set taken [dict create]
     foreach row $rows {
@@ -428,7 +428,7 @@ proc row_intervals {block rows} {
     return $taken
 }
 
-proc buffer_pins {block slice edge master rows} {
+proc buffer_pins {block slice edge kind master rows} {
     set db [ord::get_db]
     set buffer_master [$db findMaster $master]
     set width [$buffer_master getWidth]
@@ -436,7 +436,11 @@ proc buffer_pins {block slice edge master rows} {
     set pins {}
     foreach iterm [$slice getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [lsearch -exact $::clock_ports [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]] >= 0} {
+            continue
+        }
+        if {($kind eq "output" && ![$iterm isOutputSignal]) || ($kind eq "input" && ![$iterm isInputSignal])} {
             continue
         }
         set box [$iterm getBBox]
@@ -482,8 +486,10 @@ proc buffer_pins {block slice edge master rows} {
         set pin_net [odb::dbNet_create $block $name]
         $iterm disconnect
         $iterm connect $pin_net
-        [$buffer findITerm A] connect $pin_net
-        [$buffer findITerm Y] connect $net
+        set pin_side [expr {$kind eq "output" ? "A" : "Y"}]
+        set net_side [expr {$kind eq "output" ? "Y" : "A"}]
+        [$buffer findITerm $pin_side] connect $pin_net
+        [$buffer findITerm $net_side] connect $net
         $buffer setOrient [$row getOrient]
         $buffer setLocation $x [[$row getBBox] yMin]
         $buffer setPlacementStatus FIRM
@@ -493,8 +499,8 @@ proc buffer_pins {block slice edge master rows} {
     return $count
 }
 
-# the rows of the row channel, nearest the slice edge first
-proc channel_rows {block x0 x1 y_edge direction count} {
+# the rows beside a slice edge, nearest first
+proc rows_beside {block x0 x1 y_edge direction count} {
     set found {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -513,13 +519,20 @@ proc channel_rows {block x0 x1 y_edge direction count} {
     return $rows
 }
 
+# outputs that cross the other slice of the column get their buffer in the
+# row channel beside the pin; the spine inputs of an upper slice, the return
+# bus above all, get theirs in the strip below the lower slice, so that each
+# branch climbs straight over the lower slice on M7 and the shared nets stay
+# in the strip instead of running along the row channel
 set pin_buffers 0
-foreach {port edge direction} {0 south -1 3 south -1 1 north 1 2 north 1} {
+foreach {port edge kind beside direction} {0 south output 0 -1 3 south output 3 -1 1 north output 1 1 2 north output 2 1
+        0 south input 1 -1 3 south input 2 -1} {
     set slice_inst [dict get $slices $port]
     set slice_box [$slice_inst getBBox]
-    set edge_y [expr {$edge eq "south" ? [$slice_box yMin] : [$slice_box yMax]}]
-    set rows [channel_rows $block [$slice_box xMin] [$slice_box xMax] $edge_y $direction $pin_buffer_rows]
-    incr pin_buffers [buffer_pins $block $slice_inst $edge $pin_buffer $rows]
+    set beside_box [[dict get $slices $beside] getBBox]
+    set edge_y [expr {$direction < 0 ? [$beside_box yMin] : [$beside_box yMax]}]
+    set rows [rows_beside $block [$slice_box xMin] [$slice_box xMax] $edge_y $direction $pin_buffer_rows]
+    incr pin_buffers [buffer_pins $block $slice_inst $edge $kind $pin_buffer $rows]
 }
 puts "buffers at slice pins: $pin_buffers"
 

@@ -43,43 +43,12 @@ proc output_net {block inst pin} {
     return $net
 }
 
-# return bus branches
-# an upper slice takes each return bus bit through a buffer of its own in the
-# strip below its pin, so the branch climbs straight over the lower slice on
-# M7, and the shared net stays in the strip instead of running along the row
-# channel from one upper slice to the other
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_master} {
         lappend slices [list $inst [[$inst getBBox] yMin]]
     }
 }
-set slices [lsort -integer -index 1 $slices]
-set strip_top [lindex $slices 0 1]
-set branch_y [expr {$strip_top - int($branch_depth * $dbu)}]
-set branches 0
-foreach entry [lrange $slices 2 end] {
-    set slice [lindex $entry 0]
-    foreach iterm [$slice getITerms] {
-        if {![string match ret_data* [[$iterm getMTerm] getName]]} {
-            continue
-        }
-        set net [$iterm getNet]
-        set name "ret_branch_[$slice getName]_[regsub -all {[^0-9]} [[$iterm getMTerm] getName] {}]"
-        set buffer [odb::dbInst_create $block [$db findMaster $branch_buffer] $name]
-        set branch_net [odb::dbNet_create $block $name]
-        $iterm disconnect
-        $iterm connect $branch_net
-        [$buffer findITerm Y] connect $branch_net
-        [$buffer findITerm A] connect $net
-        set box [$iterm getBBox]
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $branch_y
-        $buffer setPlacementStatus PLACED
-        incr branches
-    }
-}
-global_connect
-puts "return bus branches: $branches"
 
 # clock domains
 # the flops of a domain are found from its clock port through the clock
@@ -252,8 +221,10 @@ while {[llength $sinks] > $fanout} {
     incr level
 }
 
-# the tree's nets keep their shape through repair, which may only size its buffers
-set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+# the tree's nets keep their shape through repair, which may only size its
+# buffers; the port's own net spans the die to the top buffers, so repair
+# buffers it
+set_dont_touch [get_nets scan_en_tree_*]
 global_connect
 
 # the scan and event wires of the slices cross the die to its edges and the
