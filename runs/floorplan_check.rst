@@ -78,43 +78,45 @@ routing_layer_script        ``place.tcl`` routes signals on M2-M9               
 Top
 ---
 
-No placed top exists at ``build/flow/emory_amc/4_place.def`` yet, because the top's flow is not yet in the
-repository, so ``make floorplan-check-top`` has not run. The top's items were run on a trial placement made with
-the top's flow scripts before they were committed (``make floorplan-check-top FLOW_TOP=...`` with that placement
-and its slice abstract), and every item passed. These figures will change with the committed flow.
+The top of RTL commit 5baa33a, placed with the top's flow of commit 69f42f9 (``make place-top``), was checked in
+29 s on one thread by the script that ``make floorplan-check-top`` runs. It read copies of the placed DEF and of
+the slice abstract that the top was placed with, so that a new placement could not change them during the runs.
+Every item passed. The top is placed outside continuous integration, so this target is
+not a CI step.
 
 ===================  =================================================  ==============================================
-Item                 Target                                             Measured on the trial placement
+Item                 Target                                             Measured
 ===================  =================================================  ==============================================
 keep-out             4.0 um around ``hbm_mc_phy``, 2.0 um around the    nearest cells 4.032 um and 2.008 um
                      memories (``macro_halo``, ``memory_halo``)
-outline              an L in a 2:1 box, north-east 40% x 50% notched    583.200 x 291.600 um, notch 233.280 x
-                                                                        145.800 um (40.0% x 50.0%)
+outline              an L in a 2:1 box, north-east 40% x 50% notched    576.720 x 288.360 um, notch 230.688 x
+                                                                        144.180 um (40.0% x 50.0%)
 notch free           no instance in the notch                           none
 slice orientation    ``u_slice0`` MY, ``u_slice1`` R0, ``u_slice2``     as required
                      MY, ``u_slice3`` R0
-slice channels       at most 12 um between columns and between rows     11.448, 11.772, 11.880 and 11.880 um
+slice channels       at most 12 um between columns and between rows     11.880 and 11.664 um between the columns,
+                                                                        11.880 um between the rows
 macro place          ``hbm_mc_phy`` on the south edge under the         ``u_phy`` 1.152 um from the south edge, x
-                     notch, its signal pins on its north edge           401.472 to 531.472 um, 1,119 pins within
+                     notch, its signal pins on its north edge           396.288 to 526.288 um, 1,119 pins within
                                                                         0.384 um of its north edge
-link pins            north edge in slice order, ``rsp3_*`` on the       slices 0 to 3 from x = 3.264 to 347.832 um in
+link pins            north edge in slice order, ``rsp3_*`` on the       slices 0 to 3 from x = 3.216 to 343.944 um in
                      notch's west edge                                  order, 277 ``rsp3_*`` pins on the notch
 ring pins            ``ring_in_*`` and the clocks west, ``ring_out_*``  51 west, 49 east
                      east
-routing layers       signal and clock layers within M2 to M7            signal M2-M7, clock M4-M7, highest layer
-                                                                        named M7
+routing layers       signal and clock layers within M2 to M7, other     signal M2-M7, clock M4-M7, highest layer
+                     layer settings up to M9                            named M7
 ===================  =================================================  ==============================================
 
 ``make floorplan-check-top-faults`` made 10 broken copies of that placement or of the top's settings (the die
 made a rectangle, a flop in the notch, ``u_slice2`` turned to R0, ``u_slice3`` moved 5 um east, the macro lifted
 by 20 um, ``req2_valid`` moved to the west end of the north edge, ``rsp3_valid`` moved to the north edge,
 ``ring_in_valid`` moved to the east edge, a flop placed 1 um from a memory, and ``signal_layers`` M2-M8). All 10
-failed on their item.
+failed on their item, for example ``FAIL slice channels: u_slice0-u_slice3 16.880 um`` and ``FAIL outline:
+corners (0.000,0.000) (0.000,288.360) (576.720,0.000) (576.720,288.360), no L notched in the north-east``.
 
 Not checked
 -----------
 
-- The top's items on a placement of the committed top flow, which does not exist yet.
 - The top's own four scan chains, which the check does not trace.
 - Routing layers are read from the flow's settings and stage scripts, since the placed DEF holds no routing-layer
   setting. The layers that the routed wires use are judged by the sign-off command.
