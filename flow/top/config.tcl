@@ -44,7 +44,6 @@ set usable_tracks_per_um 27.0
 set macro_halo 4.0
 set macro_grid 0.192
 set memory_halo 2.0
-set memory_gap 1.08
 set slice_halo 0.54
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 24
@@ -68,11 +67,9 @@ set over_slice_track_share 0.75
 set rail_width 0.018
 set strap_width_m7 0.544
 set strap_pitch_m7 10.8
-set slice_strap_pitch_m7 21.6
 set strap_width_m8 1.6
 set strap_pitch_m8 20.0
 set strap_width_m9 1.6
-set strap_pitch_m9 20.0
 set macro_supply_strip 10.0
 
 # bump sites on M9, an assumption until the package's bump map is fixed: one

@@ -5,6 +5,7 @@ foreach file $lib_files {
     read_liberty $file
 }
 read_db $build_dir/4_place.odb
+source [file dirname [info script]]/../read_constraints.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -111,8 +112,19 @@ dict for {region amounts} $overflow {
 }
 close $region_file
 
+# timing on the routes' layers, which the placement's estimate averages away
+estimate_parasitics -global_routing
+set worst_file [open $build_dir/reports/place.route_worst.rpt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+    puts $worst_file [format "%8.1f  %s  ->  %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $worst_file
+
 set figures_file [open $build_dir/reports/congestion.figures w]
 puts $figures_file "route_overflow $route_overflow"
+puts $figures_file "route_wns_ps [format %.1f [worst_slack -max]]"
+puts $figures_file "route_tns_ps [format %.1f [total_negative_slack -max]]"
 dict for {region amounts} $overflow {
     puts $figures_file "overflow_${region} [expr {[lindex $amounts 0] + [lindex $amounts 1]}]"
 }

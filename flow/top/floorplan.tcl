@@ -182,6 +182,12 @@ set macro_y [snap $m $macro_grid 0.0 ceil]
 place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation R0 -exact
 set macro_top [expr {$macro_y + $macro_height}]
 
+# the strip of M9 along the macro's south edge carries the bumps of its own
+# supplies, so the top's grid stays off it
+set macro_box [$macro getBBox]
+odb::dbObstruction_create $block [[$db getTech] findLayer M9] [$macro_box xMin] [$macro_box yMin] \
+    [$macro_box xMax] [expr {[$macro_box yMin] + int($macro_supply_strip * $dbu)}]
+
 # return buffer
 # each memory holds one 64-bit column of the burst and stands over that
 # column's rd_data pins, with its own pins facing west towards the spine; the
