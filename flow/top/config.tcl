@@ -94,3 +94,4 @@ set long_net_layers M6-M7
 set place_seed 1
 set place_density 0.45
 set max_fanout 24
+set setup_margin 100

@@ -251,7 +251,7 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 detailed_placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 
