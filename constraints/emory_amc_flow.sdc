@@ -6,3 +6,6 @@ unset scan_pins_free
 
 # scan_en changes only between shift and capture, with the clocks at the shift rate
 set_false_path -setup -from [get_ports scan_en]
+
+# scan_mode is static in every mode and is held by case analysis in both sign-off modes
+set_false_path -setup -from [get_ports scan_mode]
