@@ -121,3 +121,8 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
      - Links 0 and 2 stalled with the plan's shares of 48: the two slices take all 64 entries, the other ports' reads stop and their writes wait behind them. Found by the bench run ``rsp_stall`` on the first RTL.
      - A slice that has returned bursts waiting in the buffer gets a new entry only while more than 16 are free. A lone stream and ports that drain are not affected.
      - bench ``rsp_stall``; bench ``directed`` (share and buffer-full cases)
+   * - DR-22
+     - serious
+     - All 20 scan outputs on the east edge: ``u_slice0``'s chain ends are about 600 um from it, and in ``func`` the port is held to 500 ps. After placement these paths missed by 177 to 208 ps.
+     - The scan outputs of slices 0 and 1 leave on the west edge, beside their scan inputs.
+     - top placement and sign-off timing in ``func``; floorplan check (pin sides)

@@ -182,6 +182,12 @@ corridor has about 325 usable vertical tracks and the margin about 540 usable ho
 wires, where all 842 would not fit. Along the die edge the link pins are in slice order, west to east and then down
 the notch.
 
+Test pins. ``scan_en``, ``scan_mode`` and every ``scan_in`` enter on the west edge. The scan outputs of the west
+column's chains (``scan_out[7:0]``, slices 0 and 1) leave on the west edge too, and the others on the east edge. In
+``func`` every port is held to half the clock period, and the path from ``u_slice0``'s chain ends to the east edge,
+about 600 um, missed that by about 200 ps after placement, while the west edge is within 100 um of both slices of
+the column.
+
 Spine. The buses of the upper slices cross the row channel on M7 and run over the lower slices to the spine strip.
 Each slice carries about 1,120 spine wires. The busiest part of the strip, under the east column, carries both pair
 streams and the return bus, about 1,750 wires on M2, M4 and M6 at about 27 usable tracks per um, so the strip is
