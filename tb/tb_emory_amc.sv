@@ -156,6 +156,12 @@ module tb_emory_amc;
       $display("error: %0.1f ns, cycle %0d: %s", $realtime, cycle, what);
     if (errors == error_lines)
       $display("error: further errors are counted only");
+
+    // stop a run that is far gone, so that it does not wait for traffic that never comes
+    if (errors == 1000) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
   endfunction
 
   // vectors
