@@ -29,3 +29,22 @@ flow_step_top = @mkdir -p $(FLOW_TOP)/logs; start=$$(date +%s); echo "emory_amc 
 	if ( $(2) ) > $(FLOW_TOP)/logs/$(1).log 2>&1; then \
 		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_TOP)/times; \
 	else tail -30 $(FLOW_TOP)/logs/$(1).log; exit 1; fi
+
+# the top's routed stages; the generic rule writes 5_route and the final DEF
+# of a level without an ECO stage, so the top's are named here
+$(FLOW_TOP)/5_route.odb $(FLOW_TOP)/5_route.def: $(FLOW_TOP)/route.inputs
+	$(call flow_step_top,route,$(PNR_RUN_TOP) $(emory_amc_SCRIPTS)/route.tcl)
+
+$(FLOW_TOP)/6_eco.odb $(FLOW_TOP)/final.def $(FLOW_TOP)/final.v &: $(FLOW_TOP)/eco.inputs
+	$(call flow_step_top,eco,$(PNR_RUN_TOP) $(emory_amc_SCRIPTS)/eco.tcl)
+
+# GDS of the top merged with the slice's, the kit's cells as instances
+$(FLOW_TOP)/final.gds: $(FLOW_TOP)/gds.inputs
+	$(call flow_step_top,gds,$(STREAM) -zz -rd design=emory_amc -rd def_file=$(FLOW_TOP)/final.def -rd gds_file=$@ \
+		-rd technology=$(FLOW_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(emory_amc_LEFS)" \
+		-rd cell_gds="$(emory_amc_CELL_GDS)" -rd block_gds="$(emory_amc_BLOCK_GDS)" \
+		-rd allow_empty='$(emory_amc_EMPTY_CELLS)' -r $(emory_amc_SCRIPTS)/finish.py)
+
+$(FLOW_TOP)/reports/route.png: $(FLOW_TOP)/final.def $(emory_amc_SCRIPTS)/draw.tcl $(emory_amc_SCRIPTS)/config.tcl
+	$(call flow_step_top,draw_route,QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_TOP) FLOW_SDC= \
+		FLOW_DEF=$< FLOW_IMAGE=$@ $(DRAW) -no_init -exit $(emory_amc_SCRIPTS)/draw.tcl)
