@@ -1,4 +1,4 @@
-include = "signoff/emory_amc.limits.toml"
+include = ["signoff/emory_amc.limits.toml", "signoff/emory_amc_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -18,6 +18,12 @@ sdc = ["constraints/emory_amc_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "amc_slice"
+lef = "build/flow/amc_slice/views/amc_slice.lef"
+gds = "build/flow/amc_slice/final.gds"
+lib = { slow = "build/flow/amc_slice/views/amc_slice_ss.lib", typical = "build/flow/amc_slice/views/amc_slice_tt.lib", fast = "build/flow/amc_slice/views/amc_slice_ff.lib" }
 
 [[macro]]
 name = "hbm_mc_phy"

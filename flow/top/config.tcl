@@ -4,8 +4,13 @@ set sdc_file $env(FLOW_SDC)
 set platform_dir $env(FLOW_HOME)/platforms/asap7
 set threads 4
 
-# the slice's abstract, written from its placed database
-set abstract_dir [file dirname $build_dir]/amc_slice/abstract
+# the slice as the top sees it: the routed slice's views once they are
+# written, else the abstract of its placed database
+set slice_dir [file dirname $build_dir]/amc_slice
+set abstract_dir $slice_dir/abstract
+if {[file exists $slice_dir/views/views.pass]} {
+    set abstract_dir $slice_dir/views
+}
 if {[info exists env(FLOW_ABSTRACT)] && $env(FLOW_ABSTRACT) ne ""} {
     set abstract_dir $env(FLOW_ABSTRACT)
 }
@@ -13,15 +18,30 @@ set slice_master amc_slice
 set macro_master hbm_mc_phy
 set memory_master fakeregfile_64x64
 
-# libraries
+# libraries by corner; the memory has a typical view only, which serves
+# every corner, and the placed slice's abstract has a slow view only
 set lib_dir $platform_dir/lib/NLDM
-set lib_files {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        lappend lib_files $lib_dir/asap7sc7p5t_[format $group $vt]
+proc corner_libraries {lib_dir corner} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+        }
     }
+    lappend files $lib_dir/fakeregfile_64x64.lib
+    return $files
 }
-lappend lib_files $lib_dir/fakeregfile_64x64.lib views/hbm_mc_phy_ss.lib $abstract_dir/amc_slice_ss.lib
+set corner_lib_files [dict create]
+foreach corner {SS FF} {
+    set name [string tolower $corner]
+    set slice_lib $abstract_dir/amc_slice_$name.lib
+    if {![file exists $slice_lib]} {
+        set slice_lib $abstract_dir/amc_slice_ss.lib
+    }
+    dict set corner_lib_files $corner [concat [corner_libraries $lib_dir $corner] \
+        [list views/hbm_mc_phy_$name.lib $slice_lib]]
+}
+set lib_files [dict get $corner_lib_files SS]
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -95,3 +115,37 @@ set place_seed 1
 set place_density 0.45
 set max_fanout 24
 set setup_margin 100
+
+# clock tree
+# the macro's clock pin is clocked this much before the hub registers that
+# face it, within the 80 ps window, for hold at its inputs
+set macro_clock_lead 45.0
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set memory_clock_pins {wclk rclk}
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_offset 3.0
+set clock_branch_buffer BUFx12_ASAP7_75t_L
+set clock_branch_wire_delay 0.25
+set clock_branch_delay 35.0
+set clock_branch_tolerance 20.0
+set clock_branch_strip_gap 2.0
+set macro_lead_window_min 30.0
+set macro_lead_window_max 60.0
+set cts_setup_margin 20
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+set hold_margin 5
+
+# routing
+set route_setup_margin 0
+set route_threads 8
+set route_seed 1
+# plain fillers of each threshold flavour; decap cells carry M1 shapes that
+# can break spacing to wires once the nets are routed
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -358,12 +358,14 @@ foreach pin $return_pins {
     set y [expr {$y - $step}]
 }
 
-# west edge: the ring, clocks, resets and scan inputs, beside the spine strip;
-# east edge: the scan outputs lowest, nearest the strip that their wires come
-# along, then the ring outputs, which have two nanoseconds
-proc bits {name width} {
+# west edge: the ring, clocks, resets and scan inputs, beside the spine
+# strip, and the scan outputs of the west column's chains, whose slices lie
+# within 100 um of it; east edge: the other scan outputs lowest, nearest the
+# strip that their wires come along, then the ring outputs, which have two
+# nanoseconds
+proc bits {name width {first 0}} {
     set names {}
-    for {set bit 0} {$bit < $width} {incr bit} {
+    for {set bit $first} {$bit < $first + $width} {incr bit} {
         lappend names "$name\[$bit\]"
     }
     return $names
@@ -379,9 +381,10 @@ proc spread_side {names x y_from y_to layer} {
     }
 }
 
-set west_pins [concat [bits ring_in_data 48] ring_in_valid ring_rst_n ring_clk clk rst_n scan_mode scan_en [bits scan_in 20]]
+set west_pins [concat [bits ring_in_data 48] ring_in_valid ring_rst_n ring_clk clk rst_n scan_mode scan_en [bits scan_in 20] \
+    [bits scan_out 8]]
 spread_side $west_pins 0 [expr {$m + $pin_edge_margin}] [expr {$strip_height - $pin_edge_margin}] $side_layer
-set east_pins [concat [bits scan_out 20] ring_out_valid [bits ring_out_data 48]]
+set east_pins [concat [bits scan_out 12 8] ring_out_valid [bits ring_out_data 48]]
 spread_side $east_pins $die_width [expr {$macro_top + $macro_halo}] [expr {$notch_y - $pin_edge_margin}] $side_layer
 
 set unplaced {}
