@@ -1,0 +1,358 @@
+source [file dirname [info script]]/config.tcl
+set_thread_count $threads
+
+# setup is judged at the slow corner and hold at both; the slices and the
+# macro take their own views at each corner
+define_corners slow fast
+foreach file [dict get $corner_lib_files SS] {
+    read_liberty -corner slow $file
+}
+foreach file [dict get $corner_lib_files FF] {
+    read_liberty -corner fast $file
+}
+read_db $build_dir/4_place.odb
+source [file dirname [info script]]/../read_constraints.tcl
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the platform prices clock wires at about 51 ohm/um, while the tree is routed
+# on M5 with about 19
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc instances_of {block master_name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# the clock's arrival at a pin, midway between early and late
+proc arrival_at {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no arrival of clk at $pin at the $corner corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival_at $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# a slice's insertion delay at a 40 ps edge from its timing view: the mean
+# of its earliest and latest register, and the latest
+proc slice_insertion_of {lib_path {kind mean}} {
+    set lib_file [open $lib_path]
+    set text [read $lib_file]
+    close $lib_file
+    set paths {}
+    foreach tree {min max} {
+        set pattern [string map [list KIND $tree] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"\)}]
+        if {![regexp $pattern $text -> values]} {
+            error "$lib_path gives no $tree clock tree path"
+        }
+        lappend paths [lindex [split $values ,] 4]
+    }
+    if {$kind eq "max"} {
+        return [lindex $paths 1]
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+# a clock buffer of its own, fed from a net of the built tree
+proc clock_leaf {name feed master location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# memories, slices and the macro off the tree
+# The tree builder would put the memories on a branch of their own, balanced
+# against the registers only roughly, and its tree from the middle of the die
+# reached the slices' clock pins 600 ps late at the slow corner, well past
+# the insertion limit once their own insertion is added. The tree is built
+# for the registers alone; the memories then hang on it beside their clock
+# gates, and the slices and the macro get branches of their own, each fed
+# from the tree net that clocks its pin when it must be clocked.
+file mkdir $build_dir/reports
+set memories [instances_of $block $memory_master]
+foreach inst $memories {
+    foreach pin $memory_clock_pins {
+        [$inst findITerm $pin] disconnect
+    }
+}
+set slices [instances_of $block $slice_master]
+foreach inst $slices {
+    [$inst findITerm clk] disconnect
+}
+set macro [lindex [instances_of $block $macro_master] 0]
+set macro_clock [$macro findITerm clk]
+$macro_clock disconnect
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# memories onto the register tree
+# each memory gets a buffer beside its clock pins, fed from the clock input
+# net of the nearest clock gate, so it is clocked a little ahead of the
+# registers around it, which covers its 50 ps of hold
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        lappend clock_gates [list $inst $x $y]
+    }
+}
+set memory_report [open $build_dir/reports/cts.memory_clocks.rpt w]
+set memory_index 0
+foreach inst $memories {
+    lassign [[$inst findITerm [lindex $memory_clock_pins 0]] getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach gate $clock_gates {
+        lassign $gate gate_inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $gate_inst
+            set nearest_distance $distance
+        }
+    }
+    set feed [[$nearest findITerm CLK] getNet]
+    set net [clock_leaf memory_clock_$memory_index $feed $memory_clock_buffer \
+        [list [expr {round($pin_x - $memory_clock_offset * $dbu)}] [expr {round($pin_y)}]]]
+    foreach pin $memory_clock_pins {
+        [$inst findITerm $pin] connect $net
+    }
+    puts $memory_report [format "%s  from %s, the clock of %s at %.1f um" [$inst getName] [$feed getName] \
+        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    incr memory_index
+}
+close $memory_report
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# arrival of every buffered net of the clk tree at the slow corner
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match memory_clock_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set driver_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[catch {arrival_at $driver_pin slow} arrival]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend tree_nets [list $net $driver_pin $x $y $arrival]
+        }
+    }
+}
+
+# A branch: a buffer at a chosen place that drives one clock pin, fed from
+# the tree net that comes nearest to the target arrival at the slow corner,
+# counting the wire from the net's driver. The branch's own delay is measured
+# on each try and the feeds ranked again.
+proc clock_branch {name iterm location target {tolerance ""}} {
+    global block dbu tree_nets clock_branch_wire_delay
+    if {$tolerance eq ""} {
+        set tolerance $::clock_branch_tolerance
+    }
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign $location x y
+    set delay $::clock_branch_delay
+    set tried {}
+    set best ""
+    foreach try {1 2 3 4 5 6} {
+        set ranked {}
+        foreach entry $tree_nets {
+            lassign $entry net driver_pin net_x net_y arrival
+            if {[lsearch -exact $tried $driver_pin] >= 0} {
+                continue
+            }
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            set predicted [expr {$arrival + $delay + $clock_branch_wire_delay * $distance}]
+            lappend ranked [list [expr {abs($predicted - $target)}] $entry $distance]
+        }
+        if {[llength $ranked] == 0} {
+            break
+        }
+        lassign [lindex [lsort -real -index 0 $ranked] 0] miss entry distance
+        lassign $entry net driver_pin net_x net_y feed_arrival
+        lappend tried $driver_pin
+        set buffer [$block findInst ${name}_buffer]
+        if {$buffer ne "NULL"} {
+            $iterm disconnect
+            set old_net [$block findNet $name]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old_net
+        }
+        set branch_net [clock_leaf $name $net $::clock_branch_buffer $location]
+        $iterm connect $branch_net
+        detailed_placement
+        estimate_parasitics -placement
+        set arrival [arrival_at $pin slow]
+        set delay [expr {$arrival - $feed_arrival - $clock_branch_wire_delay * $distance}]
+        puts [format "%s from %s, %.0f um away: %.1f ps at the slow corner, aim %.1f" $pin $driver_pin $distance $arrival $target]
+        if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($arrival - $target)}] $entry $arrival]
+        }
+        if {abs($arrival - $target) <= $tolerance} {
+            return $arrival
+        }
+    }
+
+    # none within the tolerance: the closest feed stays
+    set buffer [$block findInst ${name}_buffer]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy [$block findNet $name]
+    set branch_net [clock_leaf $name [lindex $best 1 0] $::clock_branch_buffer $location]
+    $iterm connect $branch_net
+    detailed_placement
+    estimate_parasitics -placement
+    return [arrival_at $pin slow]
+}
+
+# the top's registers of clk, without the macros and clock gates
+set register_clock_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend register_clock_pins $name
+    }
+}
+
+# the slices' clock pins
+# A slice's own registers come its insertion delay after its clock pin, so
+# the pin is clocked that much before the top's registers. The branch buffer
+# stands in the strip below the pin's column and its wire climbs on M7. The
+# branches load the tree nets that feed them and so delay the registers
+# below, so the registers are measured and the branches chosen a second time.
+set slice_insertion [slice_insertion_of [lindex [lsearch -all -inline [dict get $corner_lib_files SS] *amc_slice_*] 0]]
+set strip_top [tcl::mathfunc::min {*}[lmap inst $slices {expr {[[$inst getBBox] yMin]}}]]
+foreach pass {1 2} {
+    set register_arrival [mean_arrival $register_clock_pins slow]
+    puts [format "pass %d: registers of clk: %d, mean arrival %.1f ps at the slow corner" $pass \
+        [llength $register_clock_pins] $register_arrival]
+    foreach inst $slices {
+        set iterm [$inst findITerm clk]
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set location [list $pin_x [expr {round($strip_top - $clock_branch_strip_gap * $dbu)}]]
+        clock_branch [$inst getName]_clock $iterm $location [expr {$register_arrival - $slice_insertion}]
+    }
+}
+
+# the hub registers that face the macro: those that drive its inputs and
+# those that take its outputs
+set macro_name [$macro getName]
+set macro_inputs {}
+set macro_outputs {}
+foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[$iterm isInputSignal]} {
+        lappend macro_inputs $macro_name/[[$iterm getMTerm] getName]
+    } else {
+        lappend macro_outputs $macro_name/[[$iterm getMTerm] getName]
+    }
+}
+set facing_clock_pins {}
+foreach cell [concat [get_fanin -to [get_pins $macro_inputs] -startpoints_only -only_cells] \
+        [get_fanout -from [get_pins $macro_outputs] -endpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend facing_clock_pins [$inst getName]/CLK
+    }
+}
+set facing_clock_pins [lsort -unique $facing_clock_pins]
+puts "hub registers facing the macro: [llength $facing_clock_pins]"
+
+# the macro's clock pin, the lead before the facing registers
+# The lead is aimed at 52 ps at the slow corner, so that it stays within 30
+# to 60 ps at the fast corner too, where the tree's delays are about 0.6
+# times as long.
+set macro_clock_lead 52.0
+set macro_clock_tolerance 6.0
+lassign [$macro_clock getAvgXY] found macro_x macro_y
+set location [list [expr {round($macro_x)}] [expr {round($macro_y + ($macro_halo + 0.5) * $dbu)}]]
+clock_branch macro_clock $macro_clock $location [expr {[mean_arrival $facing_clock_pins slow] - $macro_clock_lead}] \
+    $macro_clock_tolerance
+global_connect
+detailed_placement
+
+# port budgets follow the tree
+set clock_tree_built 1
+source [file dirname [info script]]/../read_constraints.tcl
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at both
+# the delay cells are freed for hold, which the budgets of the input ports
+# need at their first registers
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -setup_margin $cts_setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+
+# clock figures: the macro's lead over the facing registers, and the latest
+# register of a slice as its clock pin plus the slice's own insertion
+set clock_file [open $build_dir/reports/cts.clock_window.rpt w]
+foreach corner {slow fast} {
+    set corner_name [dict get {slow SS fast FF} $corner]
+    set facing_mean [mean_arrival $facing_clock_pins $corner]
+    set macro_arrival [arrival_at $macro_name/clk $corner]
+    set lead [expr {$facing_mean - $macro_arrival}]
+    dict set macro_lead $corner $lead
+    puts $clock_file [format "%s: macro clock %.1f ps, facing registers (%d) mean %.1f ps, lead %.1f ps (window %.0f to %.0f)" \
+        $corner $macro_arrival [llength $facing_clock_pins] $facing_mean $lead $macro_lead_window_min $macro_lead_window_max]
+    set register_arrivals [lmap pin $register_clock_pins {arrival_at $pin $corner}]
+    set latest [tcl::mathfunc::max {*}$register_arrivals]
+    puts $clock_file [format "%s: top registers of clk (%d) mean %.1f ps, least %.1f ps, most %.1f ps" $corner \
+        [llength $register_arrivals] [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}] \
+        [tcl::mathfunc::min {*}$register_arrivals] $latest]
+    set slice_lib [lindex [lsearch -all -inline [dict get $corner_lib_files $corner_name] *amc_slice_*] 0]
+    foreach inst $slices {
+        set arrival [arrival_at [$inst getName]/clk $corner]
+        set slice_latest [expr {$arrival + [slice_insertion_of $slice_lib max]}]
+        set latest [expr {max($latest, $slice_latest)}]
+        puts $clock_file [format "%s: %s/clk %.1f ps, its latest register %.1f ps" $corner [$inst getName] $arrival $slice_latest]
+    }
+    dict set insertion $corner $latest
+}
+close $clock_file
+
+set stage cts
+set cells_placed 1
+set parasitics_ready 1
+source [file dirname [info script]]/../report_stage.tcl
+set figures_file [open $report_base.figures a]
+dict for {corner lead} $macro_lead {
+    puts $figures_file "macro_clock_lead_${corner}_ps [format %.1f $lead]"
+    puts $figures_file "insertion_${corner}_ps [format %.1f [dict get $insertion $corner]]"
+}
+close $figures_file

@@ -1,0 +1,78 @@
+import re
+import sys
+
+import pya
+
+# klayout -zz -rd design=TOP -rd def_file=DEF -rd gds_file=GDS -rd technology=LYT -rd lef_files="LEF ..."
+#   -rd cell_gds="GDS ..." -rd block_gds="GDS ..." -rd allow_empty=REGEX -r flow/top/finish.py
+
+lefs = lef_files.split()
+macros = set()
+for path in lefs:
+    with open(path) as lef:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M))
+
+# the technology's LEF paths count from the DEF's folder, so every LEF is named
+# by its full path here
+tech = pya.Technology()
+tech.load(technology)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+if not layout.has_cell(design):
+    sys.exit(f"{def_file} holds no cell {design}")
+
+# the cells' and blocks' abstracts give way to their layouts
+for cell in layout.each_cell():
+    if cell.name in macros:
+        cell.clear()
+for path in cell_gds.split():
+    layout.read(path)
+
+# A hardened block's GDS holds its own copies of the kit's cells, which are
+# the same as those just read: the block's cell fills its empty abstract, and
+# a kit cell that is there already keeps its one copy of each shape.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+blocks = {}
+for path in block_gds.split():
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    tops = [cell.name for cell in block_layout.top_cells()]
+    if len(tops) != 1 or tops[0] not in macros:
+        sys.exit(f"{path} has top cells {tops}, not one block of the design")
+    blocks[tops[0]] = path
+    abstract = layout.cell(tops[0])
+    abstract.name = tops[0] + "_abstract"
+    layout.read(path, block_options)
+    for instance in list(abstract.each_parent_inst()):
+        instance.child_inst().cell_index = layout.cell(tops[0]).cell_index()
+    abstract.delete()
+
+final = pya.Layout()
+final.dbu = layout.dbu
+top = final.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+allowed = re.compile(allow_empty) if allow_empty else None
+faults = []
+for cell in final.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
+        faults.append(f"cell {cell.name} has no layout")
+    if cell.parent_cells() == 0:
+        faults.append(f"cell {cell.name} is placed nowhere")
+for name in blocks:
+    if not final.has_cell(name) or final.cell(name).is_empty():
+        faults.append(f"block {name} has no layout")
+for fault in faults:
+    print(fault)
+if faults:
+    sys.exit(1)
+
+final.write(gds_file)
+print(f"wrote {gds_file}: {sum(1 for _ in final.each_cell())} cells, blocks from {', '.join(blocks.values())}")

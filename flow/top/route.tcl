@@ -1,0 +1,89 @@
+source [file dirname [info script]]/config.tcl
+set_thread_count $threads
+
+define_corners slow fast
+foreach file [dict get $corner_lib_files SS] {
+    read_liberty -corner slow $file
+}
+foreach file [dict get $corner_lib_files FF] {
+    read_liberty -corner fast $file
+}
+read_db $build_dir/4_cts.odb
+set clock_tree_built 1
+source [file dirname [info script]]/../read_constraints.tcl
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# signal layers M2 to M7; over the slices only M7 is free, since their
+# obstructions close M1 to M6
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+proc route_globally {report} {
+    file delete $report
+    tee -variable route_report -quiet [list global_route -allow_congestion -verbose -congestion_report_file $report]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_report -> overflow]} {
+        error "the global route's report gives no total overflow"
+    }
+    return [list $route_report $overflow]
+}
+
+# global route, and repair on its wires where the placement's estimate fell
+# short
+lassign [route_globally $build_dir/reports/route.congestion_first.rpt] route_report route_overflow
+estimate_parasitics -global_routing
+set first_setup [worst_slack -max]
+set first_hold [worst_slack -min]
+puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $route_overflow $first_setup $first_hold]
+if {$first_setup < 0 || $first_hold < 0} {
+    repair_design
+    repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    lassign [route_globally $build_dir/reports/route.congestion.rpt] route_report route_overflow
+    estimate_parasitics -global_routing
+}
+set route_file [open $build_dir/reports/route.global.rpt w]
+puts $route_file $route_report
+close $route_file
+report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/route.global_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $build_dir/reports/route.global_hold.rpt
+puts [format "timing on the global routes: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+if {$route_overflow > 0} {
+    error "global route ends with an overflow of $route_overflow"
+}
+
+# detailed route; the technology LEF gives no antenna rules, so none are
+# repaired
+set_thread_count $route_threads
+detailed_route -output_drc $build_dir/reports/route.drc.rpt -or_seed $route_seed -verbose 1
+set_thread_count $threads
+
+# fill, supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
+
+# timing on extracted wires, after the database and DEF are written
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $build_dir/5_route.spef
+set antenna_violations [check_antennas -report_file $build_dir/reports/route.antenna.rpt]
+set route_violations 0
+if {[file exists $build_dir/reports/route.drc.rpt]} {
+    set drc_file [open $build_dir/reports/route.drc.rpt]
+    set route_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+    close $drc_file
+}
+
+set stage route
+set cells_placed 1
+set parasitics_ready 1
+source [file dirname [info script]]/../report_stage.tcl
