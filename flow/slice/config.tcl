@@ -51,10 +51,14 @@ set rail_width 0.018
 set row_pitch 0.54
 set strap_width_m5 0.12
 # the slice is fed over its M6 straps, so its drop lies in the rails and vias
-# between M5 straps; at 5.4 um the strong clock buffers saw about 0.8%
+# between M5 straps; at 5.4 um an estimate put the strong clock buffers near
+# 0.8%
 set strap_pitch_m5 2.7
 set strap_width_m6 0.288
 set strap_pitch_m6 5.4
+# each memory draws about 7.5 mW in the workload through the M5 straps over
+# it, which at 0.12 um gave 0.49% of drop at the memories
+set memory_strap_width_m5 0.312
 set memory_strap_pitch_m5 1.8
 
 # scan

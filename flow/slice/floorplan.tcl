@@ -225,7 +225,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # over each memory take them up to the core's M6 straps
 define_pdn_grid -name memory -macro -cells $memory_master -halo [list $memory_halo $memory_halo $memory_halo $memory_halo] \
     -grid_over_boundary
-add_pdn_stripe -grid memory -layer M5 -width $strap_width_m5 -spacing 0.072 -pitch $memory_strap_pitch_m5 -offset 0.6
+add_pdn_stripe -grid memory -layer M5 -width $memory_strap_width_m5 -spacing 0.072 -pitch $memory_strap_pitch_m5 -offset 0.6
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 pdngen
