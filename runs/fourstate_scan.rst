@@ -51,16 +51,25 @@ of one flow run                                                        none inve
 slice, routed netlist with one SI      fail, exit 2 from make          chain 2 unknown for 2818 shifts, then 301
 rewired past its stage                                                 of 600 bits matched; ``SCAN FAIL: 1 chains
 (``SCAN_SLICE_NETLIST=...``)                                           wrong``
-top                                    fail, not run                   ``build/flow/emory_amc/4_place.v does not
+top, placed netlist with the routed    pass, exit 0, about 9 s         chains 0 to 15 as in the slices; chains 16
+slice (copies taken together, run                                      to 19 of 3740, 3740, 3739 and 679 flops,
+with ``FLOW_OUT=...``)                                                 18 and 19 inverted; 600 of 600 bits on
+                                                                       every chain; macro pins right in all 8,681
+                                                                       checks
+top, the same with one SI of chain     fail, exit 2 from make          chain 19 unknown for 677 shifts, then 317
+19 rewired past its stage                                              of 600 bits matched
+(``SCAN_TOP_NETLIST=...``)
+top, before its placement existed      fail, not run                   ``build/flow/emory_amc/4_place.v does not
                                                                        exist: the emory_amc flow has not reached
                                                                        placement``
 =====================================  ==============================  ===========================================
 
-The broken copy moved the SI of ``u_coalescer.u_ingress.held_mask[0]`` from the QN of the flop before it to that
-flop's own SI, so one stage was skipped.
+The broken slice copy moved the SI of ``u_coalescer.u_ingress.held_mask[0]`` from the QN of the flop before it to
+that flop's own SI, so one stage was skipped. The broken top copy did the same to
+``u_ring.u_copy.g_share[1].share[1]``. The top's flow was being run again while these runs were made, so its
+placed netlist and chain report were copied together, with the slice's, to a folder of their own first.
 
-The top's testbench was also run once on the top's synthesized netlist, which has no stitched chains, with a
-made-up report of length 100 for chains 16 to 19. Chains 0 to 15 through the four routed slices matched 600 of
-600 bits, chains 16 to 19 failed as they must, and the macro's pins were right in all 6,841 checks. With the
-macro's ``cmd_valid`` connected to a command register in a copy of that netlist, both the testbench and the macro
-model reported ``cmd_valid`` unknown from the first shift cycle. The top's real run waits for its placement.
+The macro check was seen to fail on the top's synthesized netlist, which has no stitched chains, run with a
+made-up report for chains 16 to 19. With the macro's ``cmd_valid`` connected to a command register in a copy of
+that netlist, both the testbench and the macro model reported ``cmd_valid`` unknown from the first shift cycle.
+With the netlist as synthesized the macro's pins were right in all 6,841 checks, and chains 0 to 15 matched.
