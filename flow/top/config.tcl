@@ -72,7 +72,7 @@ set pin_buffer BUFx4_ASAP7_75t_R
 set clock_ports {clk ring_clk}
 set pin_buffer_rows 4
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # pins, on the platform's tracks (offset and pitch)
 set track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M7 {0.016 0.064}}
@@ -131,7 +131,9 @@ set memory_clock_offset 3.0
 set clock_branch_buffer BUFx12_ASAP7_75t_L
 set clock_branch_wire_delay 0.25
 set clock_branch_delay 35.0
-set clock_branch_tolerance 20.0
+set clock_branch_tolerance 10.0
+set clock_branch_most_delays 6
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_branch_strip_gap 2.0
 set macro_lead_window_min 30.0
 set macro_lead_window_max 60.0
@@ -141,6 +143,7 @@ set hold_margin 5
 
 # routing
 set route_setup_margin 0
+set route_setup_limit 50
 set route_threads 8
 set route_seed 1
 # plain fillers of each threshold flavour; decap cells carry M1 shapes that

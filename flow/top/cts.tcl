@@ -167,11 +167,29 @@ foreach net [$block getNets] {
     }
 }
 
+# a branch's buffers and nets go, its pin left unconnected
+proc remove_branch {name iterm} {
+    set block [ord::get_db_block]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ne "${name}_buffer" && ![string match ${name}_delay* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
 # A branch: a buffer at a chosen place that drives one clock pin, fed from
 # the tree net that comes nearest to the target arrival at the slow corner,
 # counting the wire from the net's driver. The branch's own delay is measured
 # on each try and the feeds ranked again.
-proc clock_branch {name iterm location target {tolerance ""}} {
+proc clock_branch {name iterm location target {tolerance ""} {reach ""}} {
     global block dbu tree_nets clock_branch_wire_delay
     if {$tolerance eq ""} {
         set tolerance $::clock_branch_tolerance
@@ -189,6 +207,9 @@ proc clock_branch {name iterm location target {tolerance ""}} {
                 continue
             }
             set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$reach ne "" && $distance > $reach} {
+                continue
+            }
             set predicted [expr {$arrival + $delay + $clock_branch_wire_delay * $distance}]
             lappend ranked [list [expr {abs($predicted - $target)}] $entry $distance]
         }
@@ -198,13 +219,7 @@ proc clock_branch {name iterm location target {tolerance ""}} {
         lassign [lindex [lsort -real -index 0 $ranked] 0] miss entry distance
         lassign $entry net driver_pin net_x net_y feed_arrival
         lappend tried $driver_pin
-        set buffer [$block findInst ${name}_buffer]
-        if {$buffer ne "NULL"} {
-            $iterm disconnect
-            set old_net [$block findNet $name]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $old_net
-        }
+        remove_branch $name $iterm
         set branch_net [clock_leaf $name $net $::clock_branch_buffer $location]
         $iterm connect $branch_net
         detailed_placement
@@ -212,24 +227,46 @@ proc clock_branch {name iterm location target {tolerance ""}} {
         set arrival [arrival_at $pin slow]
         set delay [expr {$arrival - $feed_arrival - $clock_branch_wire_delay * $distance}]
         puts [format "%s from %s, %.0f um away: %.1f ps at the slow corner, aim %.1f" $pin $driver_pin $distance $arrival $target]
-        if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
-            set best [list [expr {abs($arrival - $target)}] $entry $arrival]
+        set miss [expr {$arrival <= $target + $tolerance ? $target - $arrival : 1000.0 + $arrival - $target}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $entry $arrival]
         }
         if {abs($arrival - $target) <= $tolerance} {
             return $arrival
         }
     }
 
-    # none within the tolerance: the closest feed stays
-    set buffer [$block findInst ${name}_buffer]
-    $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy [$block findNet $name]
+    # none within the tolerance: the latest feed that is not late stays, and
+    # buffers in front of the branch's own make up the rest
+    remove_branch $name $iterm
     set branch_net [clock_leaf $name [lindex $best 1 0] $::clock_branch_buffer $location]
     $iterm connect $branch_net
     detailed_placement
     estimate_parasitics -placement
-    return [arrival_at $pin slow]
+    set arrival [arrival_at $pin slow]
+    set added 0
+    while {$arrival < $target - $tolerance && $added < $::clock_branch_most_delays} {
+        set delay_buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins ${name}_buffer/A] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${name}_delay -net_name ${name}_delay_net]
+        [[[$block findInst ${name}_buffer] findITerm A] getNet] setSigType CLOCK
+        detailed_placement
+        estimate_parasitics -placement
+        set arrival [arrival_at $pin slow]
+        incr added
+    }
+    puts [format "%s: %.1f ps at the slow corner with %d buffers added, aim %.1f" $pin $arrival $added $target]
+    return $arrival
+}
+
+# the shift of each group's mean arrival on the global routes, against the
+# estimate's
+proc routed_shifts {groups} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set routed [dict map {name pins} $groups {mean_arrival $pins slow}]
+    estimate_parasitics -placement
+    return [dict map {name pins} $groups {expr {[dict get $routed $name] - [mean_arrival $pins slow]}}]
 }
 
 # the top's registers of clk, without the macros and clock gates
@@ -293,13 +330,37 @@ puts "hub registers facing the macro: [llength $facing_clock_pins]"
 # the macro's clock pin, the lead before the facing registers
 # The lead is aimed at 52 ps at the slow corner, so that it stays within 30
 # to 60 ps at the fast corner too, where the tree's delays are about 0.6
-# times as long.
+# times as long. The feed is taken near the pin, so that the branch is made
+# of cells like the registers' own and scales with them between corners; a
+# feed 100 to 200 um away kept only 24 ps of a 58 ps lead at the fast corner.
 set macro_clock_lead 52.0
 set macro_clock_tolerance 6.0
+set macro_clock_reach 80.0
 lassign [$macro_clock getAvgXY] found macro_x macro_y
-set location [list [expr {round($macro_x)}] [expr {round($macro_y + ($macro_halo + 0.5) * $dbu)}]]
-clock_branch macro_clock $macro_clock $location [expr {[mean_arrival $facing_clock_pins slow] - $macro_clock_lead}] \
-    $macro_clock_tolerance
+set macro_location [list [expr {round($macro_x)}] [expr {round($macro_y + ($macro_halo + 0.5) * $dbu)}]]
+clock_branch macro_clock $macro_clock $macro_location [expr {[mean_arrival $facing_clock_pins slow] - $macro_clock_lead}] \
+    $macro_clock_tolerance $macro_clock_reach
+
+# The clock wires come out longer on the global routes than the estimate
+# takes them, the registers' more than the branches'. Each branch is chosen
+# again with its aim moved by the difference that the routes show.
+set groups [dict create registers $register_clock_pins facing $facing_clock_pins macro [list $macro_name/clk]]
+foreach inst $slices {
+    dict set groups [$inst getName] [list [$inst getName]/clk]
+}
+set shifts [routed_shifts $groups]
+puts "shifts on the global routes against the estimate: $shifts"
+set register_arrival [mean_arrival $register_clock_pins slow]
+foreach inst $slices {
+    set iterm [$inst findITerm clk]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {round($strip_top - $clock_branch_strip_gap * $dbu)}]]
+    clock_branch [$inst getName]_clock $iterm $location [expr {$register_arrival - $slice_insertion \
+        + [dict get $shifts registers] - [dict get $shifts [$inst getName]]}]
+}
+clock_branch macro_clock $macro_clock $macro_location [expr {[mean_arrival $facing_clock_pins slow] - $macro_clock_lead \
+    + [dict get $shifts facing] - [dict get $shifts macro]}] $macro_clock_tolerance $macro_clock_reach
+
 global_connect
 detailed_placement
 

@@ -382,8 +382,13 @@ proc spread_side {names x y_from y_to layer} {
 }
 
 set west_pins [concat [bits ring_in_data 48] ring_in_valid ring_rst_n ring_clk clk rst_n scan_mode scan_en [bits scan_in 20] \
-    [bits scan_out 8]]
+    [bits scan_out 4 4]]
 spread_side $west_pins 0 [expr {$m + $pin_edge_margin}] [expr {$strip_height - $pin_edge_margin}] $side_layer
+
+# slice 0's chains end on its south edge in the row channel, so their scan
+# outputs leave beside that channel and their wires run straight west along
+# it, instead of down over slice 1 on M7 and back along the strip
+spread_side [bits scan_out 4] 0 [microns $slice_y1(1)] [microns $slice_y0(0)] $side_layer
 set east_pins [concat [bits scan_out 12 8] ring_out_valid [bits ring_out_data 48]]
 spread_side $east_pins $die_width [expr {$macro_top + $macro_halo}] [expr {$notch_y - $pin_edge_margin}] $side_layer
 
@@ -492,7 +497,7 @@ proc buffer_pins {block slice edge kind master rows} {
         set net [$iterm getNet]
         set name "pin_buffer_[$slice getName]_[regsub -all {[^A-Za-z0-9_]} [[$iterm getMTerm] getName] {_}]"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set pin_net [odb::dbNet_create $block $name]
+        set pin_net [odb::dbNet_create $block [string map {pin_buffer_ pin_net_} $name]]
         $iterm disconnect
         $iterm connect $pin_net
         set pin_side [expr {$kind eq "output" ? "A" : "Y"}]

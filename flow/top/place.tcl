@@ -196,7 +196,7 @@ while {[llength $sinks] > $fanout} {
     foreach group [split_groups $sinks $fanout 0] {
         set name "scan_en_tree_${level}_$group_index"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [string map {scan_en_tree_ scan_en_net_} $name]]
         [$buffer findITerm Y] connect $net
         set x 0
         set y 0
@@ -224,7 +224,7 @@ while {[llength $sinks] > $fanout} {
 # the tree's nets keep their shape through repair, which may only size its
 # buffers; the port's own net spans the die to the top buffers, so repair
 # buffers it
-set_dont_touch [get_nets scan_en_tree_*]
+set_dont_touch [get_nets scan_en_net_*]
 global_connect
 
 # the scan and event wires of the slices cross the die to its edges and the

@@ -39,12 +39,36 @@ estimate_parasitics -global_routing
 set first_setup [worst_slack -max]
 set first_hold [worst_slack -min]
 puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $route_overflow $first_setup $first_hold]
+
+# Repair on the routed wires is followed by an incremental route of the
+# nets it touched: a full route anew moved the clock wires and gave back
+# about 100 ps of what the repair had gained. repair_design on these wires
+# buffered 31,000 nets and left setup at -1.08 ns, so only timing is repaired.
+# The rows of the top are little used, so the repair is let spend area on
+# the long paths across the die, which it otherwise leaves 100 ps short.
+set route_area_per_period 20
 if {$first_setup < 0 || $first_hold < 0} {
-    repair_design
+    global_route -start_incremental
+    set_opt_config -area_per_period $route_area_per_period
     repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
     detailed_placement
     check_placement
-    lassign [route_globally $build_dir/reports/route.congestion.rpt] route_report route_overflow
+    set congestion_path $build_dir/reports/route.congestion_first.rpt
+    if {[file exists $congestion_path]} {
+        file rename -force $congestion_path $build_dir/reports/route.congestion_before_repair.rpt
+    }
+    global_route -end_incremental
+
+    # the router writes its list of overflowing gcells again at the end of
+    # the incremental route, under the name that the first route gave
+    set route_overflow 0
+    if {[file exists $congestion_path]} {
+        set congestion_file [open $congestion_path]
+        foreach {match amount} [regexp -all -inline {congestion:(\d+)} [read $congestion_file]] {
+            incr route_overflow $amount
+        }
+        close $congestion_file
+    }
     estimate_parasitics -global_routing
 }
 set route_file [open $build_dir/reports/route.global.rpt w]
@@ -55,6 +79,10 @@ report_checks -path_delay min -group_path_count 10 -format end > $build_dir/repo
 puts [format "timing on the global routes: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 if {$route_overflow > 0} {
     error "global route ends with an overflow of $route_overflow"
+}
+if {[worst_slack -max] < -$route_setup_limit} {
+    error [format "setup on the global routes misses by %.1f ps, past the %.0f ps that detailed routing may start from" \
+        [expr {-[worst_slack -max]}] $route_setup_limit]
 }
 
 # detailed route; the technology LEF gives no antenna rules, so none are
