@@ -90,7 +90,9 @@ set clock_max_skew 40
 set clock_max_slew 60
 set setup_margin 0
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
-set hold_margin 5
+# sign-off read hold 3 ps below the flow's extraction, and flat timing at the
+# top reads a few ps worse than the block alone
+set hold_margin 8
 
 # routing
 # the global routes after the tree fill under 30% of each layer, and the few

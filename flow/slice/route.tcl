@@ -54,6 +54,12 @@ puts [format "timing on the global routes: setup %.1f ps, hold %.1f ps" [worst_s
 # after detailed routing is reported
 set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/route.drc.rpt -or_seed $route_seed -verbose 1
+
+# last repair on extracted wires, routed again after each round; the closing
+# route puts back any patch that an extraction dropped
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args [list -or_seed $route_seed]
+detailed_route -output_drc $build_dir/reports/route.drc.rpt -or_seed $route_seed -verbose 1
 set_thread_count $threads
 
 # fill, supplies
@@ -66,7 +72,6 @@ write_def $build_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v
 
 # timing on extracted wires, after the database and DEF are written
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 set antenna_violations [check_antennas -report_file $build_dir/reports/route.antenna.rpt]
 set route_violations 0
