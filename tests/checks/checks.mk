@@ -75,3 +75,63 @@ $(CHECKS_OUT)/faults/amc_slice/%/result: $(FLOW_SLICE)/4_place.def $(FAULT_SCRIP
 $(CHECKS_OUT)/faults/emory_amc/%/result: $(FLOW_TOP)/4_place.def $(FAULT_SCRIPTS) $(wildcard flow/top/*.tcl) \
 		$(emory_amc_SDC_FILES)
 	$(call fault_run,emory_amc,flow/top,$(emory_amc_SDC))
+
+# the project's own checks of the targets that sign-off does not measure, on
+# the outputs of each level's whole sign-off run
+
+SIGNOFF_OUT ?= build/signoff
+OWN_CHECKS_OUT ?= $(CHECKS_OUT)/own
+OWN_CHECKS_THREADS ?= 4
+FLAT_TOOL ?= sta
+FLAT_TOP ?= $(SIGNOFF_OUT)/emory_amc
+FLAT_SLICE ?= $(SIGNOFF_OUT)/amc_slice
+FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) FLAT_REPORTS=$(OWN_CHECKS_OUT) \
+	$(FLAT_TOOL) -no_init -no_splash -threads 1 -exit
+
+FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+CLOCK_SESSIONS := SS FF
+
+.PHONY: own-checks flat-timing clock-window vt-mix macro-ir \
+	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-window-,$(CLOCK_SESSIONS))
+
+# a check's lines are shown and its whole log is kept; its status is the check's
+define own_check
+	@mkdir -p $(OWN_CHECKS_OUT)
+	@status=0; $(2) > $(OWN_CHECKS_OUT)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(OWN_CHECKS_OUT)/$(1).log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(OWN_CHECKS_OUT)/$(1).log; then \
+		echo "FAIL $(1): exit $$status"; tail -5 $(OWN_CHECKS_OUT)/$(1).log; status=1; fi; \
+	exit $$status
+endef
+
+# one mode and one corner a session
+flat-timing-%:
+	$(call own_check,$(subst -,_,$@),FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+		$(FLAT_RUN) tests/checks/flat_timing.tcl)
+
+clock-window-%:
+	$(call own_check,$(subst -,_,$@),FLAT_MODE=func FLAT_CORNER=$* $(FLAT_RUN) tests/checks/clock_window.tcl)
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+clock-window: $(addprefix clock-window-,$(CLOCK_SESSIONS))
+
+vt-mix:
+	$(call own_check,vt_mix,python3 tests/checks/vt_mix.py amc_slice=$(FLAT_SLICE)/layout/final.v \
+		emory_amc=$(FLAT_TOP)/layout/final.v)
+
+# the IR drop at the macro's supply pins from the top's own sign-off IR run
+macro-ir:
+	$(call own_check,macro_ir,python3 tests/checks/macro_ir.py $(FLAT_TOP)/ir u_phy)
+
+# every check runs, up to four sessions side by side, and the last line counts the failures
+OWN_CHECKS := vt-mix macro-ir $(addprefix clock-window-,$(CLOCK_SESSIONS)) $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+own-checks:
+	@status=0; $(MAKE) --no-print-directory -k -j $(OWN_CHECKS_THREADS) $(OWN_CHECKS) || status=$$?; \
+	echo "own checks:"; \
+	for check in $(subst -,_,$(OWN_CHECKS)); do \
+		grep -E '^(PASS|FAIL) [^:]*: [0-9]+ failed$$' $(OWN_CHECKS_OUT)/$$check.log 2>/dev/null | tail -1 \
+			| grep . || { echo "FAIL $$check: no result"; status=1; }; \
+	done; \
+	exit $$status
