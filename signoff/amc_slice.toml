@@ -19,6 +19,11 @@ sdc = ["constraints/amc_slice_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[32]", "req_addr[33]", "req_addr[64]", "req_addr[65]", "req_addr[96]", "req_addr[97]", "req_addr[128]", "req_addr[129]", "req_addr[160]", "req_addr[161]", "req_addr[192]", "req_addr[193]", "req_addr[224]", "req_addr[225]"]
+reason = "bits [1:0] of each lane address select a byte within the word, which the specification ignores"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
