@@ -68,7 +68,10 @@ set slice_halo 0.54
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 24
 set tie_separation 5
-set pin_buffer BUFx4_ASAP7_75t_R
+# the buffers at the slice pins stay fixed through the repairs and each drives
+# or feeds about 100 um of M7 over the other slice of its column; at x4 that
+# wire and the strip behind it cost up to 200 ps
+set pin_buffer BUFx8_ASAP7_75t_R
 set clock_ports {clk ring_clk}
 set pin_buffer_rows 4
 set signal_layers M2-M7
@@ -143,7 +146,10 @@ set hold_margin 5
 
 # routing
 set route_setup_margin 0
-set route_setup_limit 50
+# the paths across the die that the repair on global routes leaves 100 to
+# 130 ps short are few (about 35 ends), and the ECO stage repairs them on the
+# extracted wires
+set route_setup_limit 150
 set route_threads 8
 set route_seed 1
 # plain fillers of each threshold flavour; decap cells carry M1 shapes that

@@ -44,12 +44,8 @@ puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $route_ove
 # nets it touched: a full route anew moved the clock wires and gave back
 # about 100 ps of what the repair had gained. repair_design on these wires
 # buffered 31,000 nets and left setup at -1.08 ns, so only timing is repaired.
-# The rows of the top are little used, so the repair is let spend area on
-# the long paths across the die, which it otherwise leaves 100 ps short.
-set route_area_per_period 20
 if {$first_setup < 0 || $first_hold < 0} {
     global_route -start_incremental
-    set_opt_config -area_per_period $route_area_per_period
     repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
     detailed_placement
     check_placement
@@ -80,6 +76,9 @@ puts [format "timing on the global routes: setup %.1f ps, hold %.1f ps" [worst_s
 if {$route_overflow > 0} {
     error "global route ends with an overflow of $route_overflow"
 }
+# Detailed routing starts within route_setup_limit of setup on the global
+# routes; the paths left beyond that are repaired by the ECO stage on the
+# routed and extracted database.
 if {[worst_slack -max] < -$route_setup_limit} {
     error [format "setup on the global routes misses by %.1f ps, past the %.0f ps that detailed routing may start from" \
         [expr {-[worst_slack -max]}] $route_setup_limit]
