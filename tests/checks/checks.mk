@@ -105,11 +105,11 @@ define own_check
 endef
 
 # one mode and one corner a session
-flat-timing-%:
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	$(call own_check,$(subst -,_,$@),FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 		$(FLAT_RUN) tests/checks/flat_timing.tcl)
 
-clock-window-%:
+$(addprefix clock-window-,$(CLOCK_SESSIONS)): clock-window-%:
 	$(call own_check,$(subst -,_,$@),FLAT_MODE=func FLAT_CORNER=$* $(FLAT_RUN) tests/checks/clock_window.tcl)
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))

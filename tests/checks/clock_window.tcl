@@ -11,9 +11,10 @@ proc arrival_at {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# ASAP7's flops have an inverted output only, so inverters count as buffers
 proc is_buffer {inst} {
     set lib_cell [get_lib_cells -quiet -of_objects $inst]
-    expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}
+    expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}
 }
 
 set registers {}
@@ -21,7 +22,7 @@ foreach cell [all_registers -edge_triggered -cells] {
     dict set registers [get_full_name $cell] 1
 }
 
-# the registers that drive a pin through buffers alone
+# the registers that drive a pin through buffers and inverters alone
 proc driving_registers {pin} {
     set found {}
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -37,7 +38,7 @@ proc driving_registers {pin} {
     return $found
 }
 
-# the registers whose data inputs a pin reaches through buffers alone
+# the registers whose data inputs a pin reaches through buffers and inverters alone
 proc loading_registers {pin} {
     set found {}
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
@@ -73,7 +74,8 @@ check "$session facing registers" {
         lappend facing {*}$found
     }
     set facing [lsort -unique $facing]
-    list [expr {[llength $facing] > 0}] "[llength $facing] registers; pins with logic between them and their registers: [join $alone {, }]"
+    list [expr {[llength $facing] > 0}] [format "%d registers; %d pins with other logic before their registers (%s)" \
+        [llength $facing] [llength $alone] [join [lrange $alone 0 3] {, }]]
 }
 
 # the macro's clock pin against the facing registers

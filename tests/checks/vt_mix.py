@@ -40,7 +40,6 @@ def count_cells(path):
 
 def main():
     failures = 0
-    levels = {}
     for argument in sys.argv[1:]:
         level, path = argument.split("=", 1)
         try:
@@ -49,14 +48,13 @@ def main():
             print(f"FAIL vt mix {level}: could not run: {error}")
             failures += 1
             continue
-        levels[level] = vts
         total = sum(vts.values())
         share = 100.0 * vts["SL"] / total
         passed = share <= LIMIT_PCT
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'} vt mix {level}: SLVT {share:.1f}% of {total} cells "
               f"(SLVT {vts['SL']}, LVT {vts['L']}, RVT {vts['R']}; at most {LIMIT_PCT:g}%)")
-    if not levels:
+    if len(sys.argv) < 2:
         print("FAIL vt mix: no netlist given")
         failures += 1
     print(f"{'PASS' if failures == 0 else 'FAIL'} vt mix: {failures} failed")
