@@ -1,0 +1,144 @@
+Own checks of the targets that sign-off does not measure
+========================================================
+
+Four short checks under ``tests/checks/`` measure the targets that the sign-off command leaves out: flat timing
+across both levels with the macro's interface timing, the macro's clock window and the insertion delay to every
+register, the SLVT share of each level, and the static IR drop at the macro's supply pins. They read the outputs
+of each level's whole sign-off run (``build/signoff/LEVEL/``), so they run after it. ``make own-checks`` runs all
+of them, up to four sessions side by side, and fails when any item fails or any check leaves no result.
+
+Each check prints one PASS or FAIL line per item with the measured figure and a last line with the count of
+failed items, and exits non-zero when one fails. A missing input, a line that cannot be parsed or an error in a
+session fails the item.
+
+Checks
+------
+
+================================  ====================================================  ==========================
+Make target                       Items                                                 Tool and time
+================================  ====================================================  ==========================
+``flat-timing-MODE-CORNER``       WNS and TNS of setup and hold over both levels;       OpenSTA, one mode and one
+(``func`` and ``shift``, ``SS``   setup and hold slack at the macro's inputs and on     corner a session, about
+and ``FF``)                       the paths from its outputs into the capture           10 minutes at 198,000
+                                  registers; drivers left without parasitics            cells
+``clock-window-CORNER``           the macro's clock 30 to 60 ps before the mean of      OpenSTA, ``func``, about
+(``SS`` and ``FF``)               the facing hub registers and within 80 ps of each;    10 minutes a corner
+                                  insertion delay of ``clk`` and ``ring_clk`` to every
+                                  register of both levels at most 600 ps
+``vt-mix``                        SLVT cells at most 35% of the standard cells of       Python, seconds
+                                  each level's final netlist
+``macro-ir``                      static drop at ``u_phy``'s ``VDD`` and ``VSS`` pins   Python, seconds
+                                  at most 2.5% of the supply
+================================  ====================================================  ==========================
+
+``flat_design.tcl`` loads the flat design for both timing checks. It reads the ASAP7 NLDM libraries of all three
+Vt at the session's corner, the memory's typical view and the macro's view at that corner, then the slice's
+``layout/final.v`` and the top's, and links ``emory_amc``, so each ``u_sliceN`` is the slice's own netlist and not
+its timing view. The top's SPEF is read, then the slice's SPEF once for each copy with ``read_spef -path u_sliceN``.
+The mode's SDC is read with ``clock_tree_built`` set, the clocks are propagated, and the top's SPEF is read again
+so that the SDC's port loads reach the port nets. The memory's 10% derate is the SDC's own.
+
+The clock arrival at a pin is taken midway between its early and late arrival, as the flow's clock figures are.
+The facing registers are those whose output reaches a pin of ``u_phy`` through buffers and inverters only, and
+those whose data input a macro output reaches in the same way. Inverters count because the kit's flops have an
+inverted output only. ``u_phy/cmd_valid`` and ``u_phy/rst_n`` pass through the gates that hold them in scan mode,
+so their registers are left out and the check names the two pins. The insertion delay counts every standard-cell
+register of the clock, the slices' included, and leaves the memories and the macro out.
+
+``vt_mix.py`` counts instances by the master's suffix (``_R``, ``_L``, ``_SL``). The sign-off netlist holds no
+fill or tap cells, and any that appeared would be left out. Memories, the macro and the slices are not standard
+cells, so the top's share is of its own cells. An instance of an unknown master or a statement that is not a
+declaration or an instance fails the check.
+
+``macro_ir.py`` reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the top's sign-off run, takes the worst
+drop at any pin row of ``u_phy`` (below the supply on ``VDD``, above zero on ``VSS``), and divides it by the supply
+that the sign-off IR run solved ``VDD`` at, as its ``ir/VDD.log`` states. Sign-off takes power and IR drop at the
+typical corner (``TT``, 0.70 V), because the configuration names no other.
+
+Results
+-------
+
+The top's sign-off run has not yet written its outputs: its layout was being placed again when these checks were
+written, so ``build/signoff/emory_amc/`` did not exist. ``make own-checks`` on the sign-off outputs at commit
+2d7bd26 therefore fails every check that needs the top, each on its missing input.
+
+==========================  =============================================================================
+Check                       Line (shortened)
+==========================  =============================================================================
+vt-mix                      ``PASS vt mix amc_slice: SLVT 1.4% of 34327 cells (SLVT 467, LVT 2280, RVT 31580)``
+vt-mix                      ``FAIL vt mix emory_amc: could not run: No such file ... emory_amc/layout/final.v``
+macro-ir                    ``FAIL macro ir supply: could not run: build/signoff/emory_amc/ir does not exist``
+clock-window-SS, FF         ``FAIL func SS inputs: could not run: missing input .../emory_amc/layout/final.v``
+flat-timing (4 sessions)    ``FAIL func SS inputs: could not run: missing input .../emory_amc/layout/final.v``
+==========================  =============================================================================
+
+The slice's figure comes from the slice's sign-off run on the routed slice of commit 51ea505.
+
+Trial on a stand-in top
+-----------------------
+
+To see both timing checks run through, the top's clock-tree DEF that the flow had written at the time
+(``build/flow/emory_amc/4_cts.def``, after the tree and its repair, before routing) was written out as a netlist and
+given to the checks in place of the top's sign-off netlist, with a SPEF that annotates only ``ring_clk``. The
+slice's netlist and SPEF were copies of its sign-off outputs. These figures leave out every wire of the top and so
+are no result, and the parasitics item fails on them as it should.
+
+===========================  ==============================  ==============================
+Item                         SS                              FF
+===========================  ==============================  ==============================
+drivers without parasitics   51,611 (at most 1,981), FAIL    51,611, FAIL
+facing registers             1,117 (``rst_n`` and            1,117
+                             ``cmd_valid`` through gates)
+macro clock lead             14.4 ps, FAIL                   8.2 ps, FAIL
+macro clock window           15.9 ps at most, PASS           10.7 ps at most, PASS
+insertion ``clk``            389.4 ps, 56,331 registers      230.0 ps
+insertion ``ring_clk``       151.7 ps, 679 registers         88.0 ps
+setup ``func``               WNS +24.16 ps, TNS 0            not run
+hold ``func``                WNS -62.80 ps, FAIL             not run
+macro inputs setup, hold     +491.61 ps, +66.00 ps           not run
+macro outputs setup, hold    +496.17 ps, +204.85 ps          not run
+===========================  ==============================  ==============================
+
+The lead is far below the flow's own figure after the tree (58.3 ps at the slow corner), because the stand-in has
+no top wires, and the hub's registers sit at the ends of longer clock wires than the macro's pin. The hold misses
+are on request-link inputs into ``u_slice1``'s ingress registers, whose top wires are missing too. Both are taken
+again on the top's sign-off outputs.
+
+Faults
+------
+
+Each check was seen to fail on a bad input.
+
+==================  ==========================================================  =================================================
+Check               Bad input                                                   Failing line (shortened)
+==================  ==========================================================  =================================================
+flat-timing         the top's sign-off netlist missing                          ``FAIL func SS inputs: could not run: missing
+                                                                                input .../emory_amc/layout/final.v``
+flat-timing         a top SPEF that annotates one net (the stand-in above)      ``FAIL func SS parasitics: 51611 drivers without
+                                                                                parasitics (at most 1981)``
+clock-window        the top's sign-off netlist missing                          ``FAIL func FF inputs: could not run: missing
+                                                                                input``
+clock-window        the stand-in top with no wires                              ``FAIL func SS macro clock lead: 14.4 ps before
+                                                                                the facing registers' mean 197.0 ps (30 to 60)``
+vt-mix              a copy of the slice's netlist with every ``_R`` cell        ``FAIL vt mix amc_slice: SLVT 93.4% of 34327
+                    renamed ``_SL``                                             cells``
+vt-mix              a copy with the line ``garbled statement here;`` added      ``FAIL vt mix amc_slice: could not run: ... cannot
+                                                                                parse 'garbled statement here'``
+macro-ir            the top's IR output missing                                 ``FAIL macro ir supply: could not run: ... does
+                                                                                not exist``
+macro-ir            a voltage file with ``u_phy`` at 0.678 V on ``VDD`` (one    ``FAIL macro ir VDD: 3.143% of 0.7 V (22.00 mV)
+                    at 0.693 V passes with 1.000%)                              at u_phy VDD on M8``
+macro-ir            a voltage file with ``n/a`` as one of ``u_phy``'s voltages  ``FAIL macro ir VDD: could not run: ... cannot
+                                                                                parse the row``
+==================  ==========================================================  =================================================
+
+The broken copies were made by hand under ``build/checks/own/faults/`` with ``sed`` and ``awk`` on the slice's
+sign-off netlist, and the IR files were written for the purpose with the sign-off's column names.
+
+Not checked
+-----------
+
+Flat timing at FF and in ``shift``, and every figure of the top, wait for the top's sign-off run. The flat session
+reads the kit's own sequential libraries, whose clock gate keeps a ``when`` condition on its clock arcs that the
+sign-off command's copies leave out. In the trial the clock still reached every register of both levels through the
+gates, but a figure on a path through a clock gate may differ a little from sign-off's.
