@@ -94,7 +94,8 @@
   "model": "model/amc_model.c",
   "macros": [
     "fakeregfile_64x64",
-    "hbm_mc_phy"
+    "hbm_mc_phy",
+    "amc_slice"
   ],
   "platform": "asap7",
   "flow": {
