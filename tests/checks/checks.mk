@@ -94,13 +94,14 @@ CLOCK_SESSIONS := SS FF
 .PHONY: own-checks flat-timing clock-window vt-mix macro-ir \
 	$(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-window-,$(CLOCK_SESSIONS))
 
-# a check's lines are shown and its whole log is kept; its status is the check's
+# a check's lines are shown and its whole log is kept; a check that ends
+# without its last line fails
 define own_check
 	@mkdir -p $(OWN_CHECKS_OUT)
 	@status=0; $(2) > $(OWN_CHECKS_OUT)/$(1).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(OWN_CHECKS_OUT)/$(1).log; \
-	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(OWN_CHECKS_OUT)/$(1).log; then \
-		echo "FAIL $(1): exit $$status"; tail -5 $(OWN_CHECKS_OUT)/$(1).log; status=1; fi; \
+	if ! grep -qE '^(PASS|FAIL) [^:]*: [0-9]+ failed$$' $(OWN_CHECKS_OUT)/$(1).log; then \
+		echo "FAIL $(1): no result, exit $$status"; tail -5 $(OWN_CHECKS_OUT)/$(1).log; status=1; fi; \
 	exit $$status
 endef
 

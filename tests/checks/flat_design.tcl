@@ -39,6 +39,12 @@ proc report_figure {command pattern} {
 }
 
 # inputs
+foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP FLAT_SLICE} {
+    if {![info exists env($name)]} {
+        report 0 "$title inputs" "could not run: $name is not set"
+        finish $title
+    }
+}
 set corner $env(FLAT_CORNER)
 set mode $env(FLAT_MODE)
 set top_out $env(FLAT_TOP)
@@ -93,19 +99,15 @@ if {$failures} {
     finish "$title $session"
 }
 
-proc read_parasitics {} {
-    read_spef $::top_spef
-    foreach slice $::slices {
-        read_spef -path $slice $::slice_spef
-    }
-}
-
 # parasitics, constraints with the built tree, then the top's parasitics again
 # The SDC asks for the registers' mean clock arrival, after which the timer
 # keeps the port nets' reduced models; reading the parasitics again lets the
 # SDC's port loads reach them.
 check "$session constraints" {
-    read_parasitics
+    read_spef $top_spef
+    foreach slice $slices {
+        read_spef -path $slice $slice_spef
+    }
     set ::clock_tree_built 1
     source $sdc_file
     set_propagated_clock [all_clocks]
@@ -117,9 +119,9 @@ if {$failures} {
 }
 
 # A SPEF that reaches no net of its level only warns, so the drivers left
-# without parasitics are counted. The slice alone leaves about 40 (tie cells
-# and unloaded outputs); 1% of the instances is far above that and far below
-# one level's share.
+# without parasitics are counted. The slice's own SPEF leaves 43 of its
+# drivers bare, and 1% of the instances is far above that and far below one
+# level's share.
 check "$session parasitics" {
     with_output_to_variable text report_parasitic_annotation
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
