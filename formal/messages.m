@@ -2,8 +2,11 @@ const
   SLICES: 2;
   BUFFER: 3;
   SHARE: 2;
-  -- entries kept free for each other slice that holds fewer, 0 as planned
-  RESERVE: 0;
+  -- a slice with returned bursts waiting in the buffer needs more than this free
+  BACKLOG: 1;
+  -- 0 as planned; otherwise a slice holding fewer entries needs one free entry
+  -- and any other slice more than BACKLOG, with or without returned bursts
+  FLOOR: 0;
   QUEUE: 2;
   SKID: 2;
   CREDITS: 1;
@@ -123,16 +126,9 @@ begin
   return n;
 end;
 
-function reserved(s: slice_t): 0..SLICES*RESERVE;
-var n: 0..SLICES*RESERVE;
+function backlog(s: slice_t): boolean;
 begin
-  n := 0;
-  for t: slice_t do
-    if t != s & held[t] < RESERVE then
-      n := n + RESERVE - held[t];
-    end;
-  end;
-  return n;
+  return exists i: 0..BUFFER-1 do i < entry_count[s] & entry[entries[s][i]].filled end;
 end;
 
 function eligible(s: slice_t): boolean;
@@ -143,7 +139,13 @@ begin
   if types[s][0] then
     return true;
   end;
-  return free_count > reserved(s) & held[s] < SHARE;
+  if free_count = 0 | held[s] >= SHARE then
+    return false;
+  end;
+  if FLOOR = 0 then
+    return !backlog(s) | free_count > BACKLOG;
+  end;
+  return held[s] < FLOOR | free_count > BACKLOG;
 end;
 
 procedure free_entry(s: slice_t);

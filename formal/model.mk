@@ -4,7 +4,7 @@ FORMAL_OUT ?= build/formal
 FORMAL_THREADS ?= 1
 
 # message model at three slices: two stalled links against a third slice
-MESSAGES_THREE := SLICES=3 BUFFER=2 SHARE=1 BURSTS=2
+MESSAGES_THREE := SLICES=3 BUFFER=2 SHARE=1 BACKLOG=1 BURSTS=2
 
 FORMAL_RUNS := messages_two messages_three return_order
 
