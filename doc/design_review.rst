@@ -126,3 +126,13 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
      - All 20 scan outputs on the east edge: ``u_slice0``'s chain ends are about 600 um from it, and in ``func`` the port is held to 500 ps. After placement these paths missed by 177 to 208 ps.
      - The scan outputs of slices 0 and 1 leave on the west edge, beside their scan inputs.
      - top placement and sign-off timing in ``func``; floorplan check (pin sides)
+   * - DR-23
+     - serious
+     - The backlog rule of DR-21 counts only beats waiting in the buffer. A slice whose link stalls while its beats still fit its return FIFO has no backlog, so it takes entries down to the last one. Two such slices fill the buffer, and a third slice's read, and the write behind it, are never granted. Found by the Murphi message model at three slices (deadlock); the bench's ``rsp_stall`` pattern does not reach it.
+     - Open. The model passes with a floor added: a slice takes an entry while more than 16 are free or while it holds fewer than 4. The RTL still has the DR-21 rule.
+     - ``make model`` (``messages_three`` fails); a bench pattern for ``rsp_stall`` to be added with the fix
+   * - DR-24
+     - minor
+     - A share of 64: a beat frees its buffer entry when it leaves the buffer but pops the tracker some cycles later, so a new read can take the entry while the tracker still holds the old one, and the tracker then holds share + 1 reads. Found by the Murphi message model with a tracker of share places.
+     - The slice's tracker has 66 places (64 in the memory, the prefetched head and a spare), so share + 1 fits. No bench run streams at a share of 64 yet.
+     - ``stream`` with ``SHARE0`` = 64, to be added

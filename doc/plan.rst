@@ -84,7 +84,8 @@ pipeline register in the spine.
 
 A read holds its entry from grant to the end of its drain, about 8 cycles plus the macro's read latency. With a read
 latency of 32 cycles one slice can stream reads at one burst per cycle within its share of 48, and a slice whose
-return link stalls holds at most its share, and any number of stalled slices leave 16 entries to the others.
+return link stalls holds at most its share. The backlog rule does not yet keep entries for the other slices in
+every order of events, as DR-23 of the review table states.
 
 The register ring node forwards flits and answers accesses to its registers in one ``ring_clk`` cycle from copies
 held in the ring domain. Configuration writes reach the main domain through a request and acknowledge handshake
