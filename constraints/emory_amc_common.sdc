@@ -35,3 +35,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# the macro's figures come without corners, so one view stands at every corner
+# and takes the derate of a typical-only view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */hbm_mc_phy]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */hbm_mc_phy]
