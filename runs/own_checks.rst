@@ -78,31 +78,38 @@ Trial on a stand-in top
 -----------------------
 
 To see both timing checks run through, the top's clock-tree DEF that the flow had written at the time
-(``build/flow/emory_amc/4_cts.def``, after the tree and its repair, before routing) was written out as a netlist and
-given to the checks in place of the top's sign-off netlist, with a SPEF that annotates only ``ring_clk``. The
-slice's netlist and SPEF were copies of its sign-off outputs. These figures leave out every wire of the top and so
-are no result, and the parasitics item fails on them as it should.
+(``build/flow/emory_amc/4_cts.def``, after the tree and its repair, before routing, from a tree run that has
+since been replaced) was written out as a netlist by OpenROAD and given to the checks in place of the top's
+sign-off netlist. Its SPEF was estimated from the placement by OpenROAD's ``estimate_parasitics -placement`` with
+the kit's layer RC and the flow's clock layer (M5). The slice's netlist and SPEF were copies of its sign-off
+outputs. The figures rest on estimated top wires and a superseded tree, so they show that the checks run and are
+no result of the design.
 
-===========================  ==============================  ==============================
-Item                         SS                              FF
-===========================  ==============================  ==============================
-drivers without parasitics   51,611 (at most 1,981), FAIL    51,611, FAIL
-facing registers             1,117 (``rst_n`` and            1,117
-                             ``cmd_valid`` through gates)
-macro clock lead             14.4 ps, FAIL                   8.2 ps, FAIL
-macro clock window           15.9 ps at most, PASS           10.7 ps at most, PASS
-insertion ``clk``            389.4 ps, 56,331 registers      230.0 ps
-insertion ``ring_clk``       151.7 ps, 679 registers         88.0 ps
-setup ``func``               WNS +24.16 ps, TNS 0            not run
-hold ``func``                WNS -62.80 ps, FAIL             not run
-macro inputs setup, hold     +491.61 ps, +66.00 ps           not run
-macro outputs setup, hold    +496.17 ps, +204.85 ps          not run
-===========================  ==============================  ==============================
+==============================  ==================================  ==================================
+Item                            SS                                  FF
+==============================  ==================================  ==================================
+drivers without parasitics      116 (at most 1,981)                 116
+facing registers                1,117 (``rst_n`` and ``cmd_valid``  1,117
+                                through gates)
+macro clock lead                0.4 ps, FAIL                        -3.5 ps, FAIL
+macro clock window              macro 482.0 ps, registers 447.9     macro 326.9 ps, registers 292.3
+                                to 516.7 ps, 34.7 ps at most        to 353.1 ps, 34.6 ps at most
+insertion ``clk``               519.7 ps, 56,331 registers          355.8 ps
+insertion ``ring_clk``          382.6 ps, 679 registers             266.3 ps
+``func`` setup                  WNS -100.43 ps, TNS -2,202.61 ps    WNS +123.42 ps, TNS 0
+``func`` hold                   WNS +13.37 ps, TNS 0                WNS -2.45 ps, TNS -4.30 ps
+macro inputs setup, hold        +142.69 ps, +122.77 ps              +486.94 ps, +29.14 ps
+macro outputs setup, hold       +293.62 ps, +183.67 ps              +465.27 ps, +205.48 ps
+==============================  ==================================  ==================================
 
-The lead is far below the flow's own figure after the tree (58.3 ps at the slow corner), because the stand-in has
-no top wires, and the hub's registers sit at the ends of longer clock wires than the macro's pin. The hold misses
-are on request-link inputs into ``u_slice1``'s ingress registers, whose top wires are missing too. Both are taken
-again on the top's sign-off outputs.
+On this stand-in the macro's clock pin arrives with the facing registers rather than 30 to 60 ps ahead of them.
+The flow aims the macro's branch with its own wire estimate and corrects it by the shifts that the global routes
+show, which this trial does not repeat, so the lead is taken again on the top's sign-off outputs before it is
+called a miss. The setup misses at SS start at ``scan_in[14]`` and ``scan_in[12]`` and end in ``u_slice3``, and the
+hold misses at FF run from the return order's free list to the return bus register in the spine.
+
+The same stand-in with a SPEF that annotates only ``ring_clk`` left 51,611 drivers without parasitics, and the
+parasitics item failed on it (see the faults below).
 
 Faults
 ------
@@ -114,12 +121,12 @@ Check               Bad input                                                   
 ==================  ==========================================================  =================================================
 flat-timing         the top's sign-off netlist missing                          ``FAIL func SS inputs: could not run: missing
                                                                                 input .../emory_amc/layout/final.v``
-flat-timing         a top SPEF that annotates one net (the stand-in above)      ``FAIL func SS parasitics: 51611 drivers without
+flat-timing         the stand-in top with a SPEF that annotates one net         ``FAIL func SS parasitics: 51611 drivers without
                                                                                 parasitics (at most 1981)``
 clock-window        the top's sign-off netlist missing                          ``FAIL func FF inputs: could not run: missing
                                                                                 input``
-clock-window        the stand-in top with no wires                              ``FAIL func SS macro clock lead: 14.4 ps before
-                                                                                the facing registers' mean 197.0 ps (30 to 60)``
+clock-window        the stand-in top with a SPEF that annotates one net         ``FAIL func SS parasitics: 51611 drivers without
+                                                                                parasitics (at most 1981)``
 vt-mix              a copy of the slice's netlist with every ``_R`` cell        ``FAIL vt mix amc_slice: SLVT 93.4% of 34327
                     renamed ``_SL``                                             cells``
 vt-mix              a copy with the line ``garbled statement here;`` added      ``FAIL vt mix amc_slice: could not run: ... cannot
@@ -133,7 +140,10 @@ macro-ir            a voltage file with ``n/a`` as one of ``u_phy``'s voltages  
 ==================  ==========================================================  =================================================
 
 The broken copies were made by hand under ``build/checks/own/faults/`` with ``sed`` and ``awk`` on the slice's
-sign-off netlist, and the IR files were written for the purpose with the sign-off's column names.
+sign-off netlist, and the IR files were written for the purpose with the sign-off's column names. To see
+``macro_ir.py`` read the sign-off's own files, it was also run on the slice's IR output with one memory
+(``u_coalescer.u_queue.g_data[0].u_ram.u_ram``) in place of the macro: 0.348% (2.43 mV) on ``VDD`` and 0.252%
+(1.76 mV) on ``VSS`` of 0.7 V, the ``VDD`` figure equal to the worst drop that the sign-off IR log states.
 
 Not checked
 -----------
