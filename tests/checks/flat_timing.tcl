@@ -1,7 +1,10 @@
 set title "flat timing"
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set report_dir $env(FLAT_REPORTS)
+set report_dir build/checks/own
+if {[info exists env(FLAT_REPORTS)]} {
+    set report_dir $env(FLAT_REPORTS)
+}
 file mkdir $report_dir
 set report_stem $report_dir/flat_timing_${mode}_$corner
 
