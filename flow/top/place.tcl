@@ -255,10 +255,6 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 
-# the rebuffered paths leave some inputs over the slew limit
-repair_design
-detailed_placement
-
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
 write_verilog -remove_cells [list $tap_master] $build_dir/4_place.v
