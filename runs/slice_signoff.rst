@@ -1,0 +1,122 @@
+Slice clock tree, routing and sign-off
+======================================
+
+The slice at ``WORDS_PER_PASS`` = 8 (RTL of commit 5baa33a, 25,369 synthesized cells) was taken from its placed
+checkpoint to GDS and its block views with ``make final-slice``, and signed off with
+``signoff run signoff/amc_slice.toml -j 8 --out build/signoff/amc_slice``. Four sign-off runs were made, each on
+a layout rebuilt from a clean stage chain by the flow commit named in the table below.
+
+Layout stages
+-------------
+
+The figures are those of the flow of commit 51ea505, from ``build/flow/amc_slice/reports/STAGE.figures``. Timing
+is at the slow corner for setup and at both corners for hold, on placement estimates up to the clock tree and on
+extracted wires after routing. Cells exclude taps and fillers.
+
+=========  ========  ========  =========  ======  ===========  ===========================================
+Stage      WNS       TNS       Hold WNS   Cells   Utilization  Other
+=========  ========  ========  =========  ======  ===========  ===========================================
+place      -8.9 ps   -34 ps    -6.6 ps    27,493  49.4%        global-route overflow 0, ideal clock
+cts        +16.1 ps  0         +8.1 ps    32,499  52.1%        3,640 hold cells, 1,045 input buffers
+route      +13.1 ps  0         +9.6 ps    34,327  52.9%        overflow 0, 0 router violations, 1,822
+                                                               hold cells in the two repairs
+=========  ========  ========  =========  ======  ===========  ===========================================
+
+The clock tree has 360 LVT buffers under one root and reaches the 11,278 registers in 5 to 6 levels, nearly all of
+them behind the 33 clock gates. On extracted wires the mean insertion delay is 223 ps at SS and 126 ps at FF. The
+flow's own skew figure (67 ps at SS) includes the six memory clock pins, which are clocked ahead of the registers
+on purpose: each memory has its own buffer fed from the clock input of the nearest clock gate, because its inputs
+ask 50 ps of hold at every corner. The global routes fill 23% of the M2 to M6 capacity, and the tightest gcells
+lie in the spine pin row on the south edge (115% of what detailed routing can fill, 0.8% of the die).
+
+Sign-off runs
+-------------
+
+=====  ===========  =======================================  ========  ========  ========
+Run    Flow commit  Checks failed                            Setup     Hold      IR drop
+=====  ===========  =======================================  ========  ========  ========
+1      1394103      rtl, structure, crossings, equiv,        +31 ps    +2.0 ps   not run
+                    power, ir, parasitics, electrical,
+                    bench, coverage, mutants, gatesim,
+                    record
+2      449940b      structure, record                        +20 ps    +5.2 ps   0.488%
+3      246b386      structure, slack                         +24 ps    -1.0 ps   0.348%
+4      51ea505      structure                                +24 ps    +8.0 ps   0.348%
+=====  ===========  =======================================  ========  ========  ========
+
+Run 1. The clock tree step named the memories' clock buffers and the scan enable buffers after the nets that they
+drive. The netlist that sign-off writes could then not be read, and every check that reads it stopped::
+
+    ERROR rtl          0 of 1 items passed, 20 s
+            error run: yosys exited with 1: .../layout/final.v:108220: ERROR: Cannot add cell `\memory_clock_0'
+            because a signal with the same name was already created
+    FAIL  parasitics   0 of 3 items passed, 269 s
+            fail SS: 591 of 33165 loaded nets have no or partial parasitics (unrouted or open?): memory_clock_0, ...
+    FAIL  electrical   12 of 13 items passed, 269 s
+            fail port_buffers: 4 ports meet logic with no buffer or pad between: bst_grant, req_valid, ret_valid,
+            rsp_ready
+
+The buffers now have names of their own, and the clock tree stage puts a buffer behind every input that meets
+anything but a buffer (1,045 inputs), kept through the repairs. The bench checks failed at start-up on the RTL in
+that run ("ring node answered after 2 error answers"), while the bench was being revised; from run 2 on they
+passed without a change to the layout flow.
+
+Run 2. Every check but structure passed. The drop of 0.488% lay at the memories, which draw about 7.5 mW each in
+the workload (45 mW of the slice's 50 mW)::
+
+    PASS  ir           2 of 2 items passed, 1690 s
+            note: static, with ideal supplies: VDD over its 17 pin shapes on M6; VSS over its 17 pin shapes on M6
+    figures: ... ir_drop_pct 0.4883 ir_drop_mv 3.418
+
+The slice is fed over its M6 straps, so the current of a memory crosses the M5 straps over it to reach its M4
+supply bars. These straps were widened from 0.12 to 0.312 um, and the drop fell to 0.348% (2.43 mV), with the
+worst point still at the memories. The M5 straps of the core had already gone from a 5.4 to a 2.7 um pitch before
+run 2, on an estimate of the flow that put the strong clock buffers near 0.8%.
+
+Run 3. Two input paths missed hold at FF by 1 ps where the flow's own extraction read +2 ps::
+
+    FAIL  slack        34 of 36 items passed, 329 s
+            fail hold/func/FF: -0.001024 ns (at least 0), ret_data[34] to u_read_reorder.returned_data[34]$_DFF_P_/D;
+            2 of 23031 endpoints miss, by 0.001031 ns in all
+
+Routing now ends with a repair on extracted wires, with 8 ps of hold margin in every repair. That added 803 hold
+cells on the routed layout and left setup as it was.
+
+Run 4 ends::
+
+    SIGNOFF FAIL amc_slice (not signed off): 26 passed; failed: structure; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+with these figures:
+
+==========================================  =================
+Figure                                      Run 4
+==========================================  =================
+setup slack (func, SS)                      +24.2 ps
+hold slack (func and shift, FF)             +8.0 ps
+clock latency at SS, skew, port skew        221 ps, 31 ps, 13 ps
+clock slew at TT (limit 60 ps)              46 ps
+power in the workload                       50.1 mW (memories 45.1 mW)
+static IR drop (limit 0.5%)                 0.348%, 2.43 mV
+router violations, DRC violations           0, 0
+placed cells, utilization                   34,327, 52.9%
+wire length                                 295,189 um
+==========================================  =================
+
+The figures were written to ``runs/signoff.csv`` by the same command with ``--record``.
+
+Open items
+----------
+
+The structure check fails on 16 inputs that the slice never reads::
+
+    FAIL  structure    5 of 6 items passed, 78 s
+            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": req_addr[0],
+            req_addr[128], req_addr[129], req_addr[160], req_addr[161] and 11 more
+
+These are bits 1 and 0 of each lane address, which the interface specification ignores. The fault lies in the
+sign-off configuration of the slice, which lists no ``[[allow]]`` entry for them, not in the layout.
+
+The memories have a typical timing view only, so every path through them and their power are estimates. Flat
+timing of the slice inside the top was not run, and the block views in ``build/flow/amc_slice/views/`` were not
+yet read by the top's flow. The DRC deck ran on 36 of the die's 170 windows.
