@@ -50,6 +50,10 @@ set mode $env(FLAT_MODE)
 set top_out $env(FLAT_TOP)
 set slice_out $env(FLAT_SLICE)
 set session "$mode $corner"
+set work_dir build/checks/own
+if {[info exists env(FLAT_REPORTS)]} {
+    set work_dir $env(FLAT_REPORTS)
+}
 
 check "$session inputs" {
     if {$corner ni {SS FF}} {
@@ -59,7 +63,7 @@ check "$session inputs" {
     set lib_files {}
     foreach vt {RVT LVT SLVT} {
         foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
-                OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+                OA_%s_%s_nldm_211120.lib.gz} {
             lappend lib_files [input_file $lib_dir/asap7sc7p5t_[format $group $vt $corner]]
         }
     }
@@ -69,7 +73,30 @@ check "$session inputs" {
     set netlists [list [input_file $slice_out/layout/final.v] [input_file $top_out/layout/final.v]]
     set slice_spef [input_file $slice_out/parasitics/$corner.spef]
     set top_spef [input_file $top_out/parasitics/$corner.spef]
-    list 1 "[llength $lib_files] libraries, netlists and parasitics of both levels at $corner, $sdc_file"
+
+    # The kit's clock gate states its clock arcs under the condition ENA or SE.
+    # With SE held at 1 in scan shift the timer passed no rising edge through
+    # a gate, and a clock pin behind one lost every check. The sequential
+    # libraries are read from copies without that condition, written for this
+    # session only.
+    set copy_dir $work_dir/liberty/[pid]
+    file mkdir $copy_dir
+    set conditions 0
+    foreach vt {RVT LVT SLVT} {
+        set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        set channel [open [input_file $lib_dir/$name]]
+        set text [read $channel]
+        close $channel
+        incr conditions [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+        set channel [open $copy_dir/$name w]
+        puts -nonewline $channel $text
+        close $channel
+        lappend lib_files $copy_dir/$name
+    }
+    if {$conditions == 0} {
+        error "no clock gate condition found in the kit's sequential libraries"
+    }
+    list 1 "[llength $lib_files] libraries ($conditions clock gate conditions left out), netlists and parasitics of both levels at $corner, $sdc_file"
 }
 if {$failures} {
     finish "$title $session"
@@ -80,6 +107,7 @@ check "$session design" {
     foreach lib_file $lib_files {
         read_liberty $lib_file
     }
+    file delete -force $copy_dir
     foreach netlist $netlists {
         read_verilog $netlist
     }

@@ -1,12 +1,7 @@
 set title "flat timing"
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set report_dir build/checks/own
-if {[info exists env(FLAT_REPORTS)]} {
-    set report_dir $env(FLAT_REPORTS)
-}
-file mkdir $report_dir
-set report_stem $report_dir/flat_timing_${mode}_$corner
+set report_stem $work_dir/flat_timing_${mode}_$corner
 
 # worst and total negative slack over both levels
 foreach {side label} {max setup min hold} {
