@@ -31,15 +31,15 @@ coalesced reads, coalesced writes and empty writes, repeated 220 times before on
 before another. The macro is stalled for 8,300 cycles in the second part, and the share-0 wait is 8,400 cycles.
 Every counter read after each snapshot is compared with the bench's own count:
 
-=========================  ==========================================================
-Counter                    Value at the second snapshot
-=========================  ==========================================================
-``REQS`` of port 0 to 3    25,640, 25,650, 25,660 and 25,670
+==========================  ==========================================================
+Counter                     Value at the second snapshot
+==========================  ==========================================================
+``REQS`` of port 0 to 3     25,640, 25,650, 25,660 and 25,670
 ``RDBURSTS`` and ``BEATS``  8,352, 8,363, 8,382 and 9,023
-``WRBURSTS``               8,356, 8,358, 8,351 and 8,367
-``STALLS``                 8,342
-``BLOCKED``                8,400 at the share-0 check (checked as a range of 40)
-=========================  ==========================================================
+``WRBURSTS``                8,356, 8,358, 8,351 and 8,367
+``STALLS``                  8,342
+``BLOCKED``                 8,400 at the share-0 check (checked as a range of 40)
+==========================  ==========================================================
 
 Grant stalls. In the ``workload`` run the macro refuses commands for 200 cycles while all four ports are
 backlogged. The specification's rate for four ports is one burst per cycle, so from the 17th to the 316th cycle

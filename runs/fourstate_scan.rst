@@ -49,8 +49,8 @@ of one flow run                                                        none inve
                                                                        length less one shift, then 600 of 600
                                                                        bits matched
 slice, routed netlist with one SI      fail, exit 2 from make          chain 2 unknown for 2818 shifts, then 301
-rewired past its stage                                                 of 600 bits matched; ``SCAN FAIL: 1 chains
-(``SCAN_SLICE_NETLIST=...``)                                           wrong``
+rewired past its stage                                                 of 600 bits matched; SCAN FAIL: 1 chains
+(``SCAN_SLICE_NETLIST=...``)                                           wrong
 top, placed netlist with the routed    pass, exit 0, about 9 s         chains 0 to 15 as in the slices; chains 16
 slice (copies taken together, run                                      to 19 of 3740, 3740, 3739 and 679 flops,
 with ``FLOW_OUT=...``)                                                 18 and 19 inverted; 600 of 600 bits on

@@ -1,0 +1,122 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the slow corner, hold is the worst hold
+slack over both corners, and the area is that of the standard cells. Figures before routing are on estimated wires
+and ideal or estimated clocks. The record of each run is named in the last column; ``signoff.csv`` holds the
+figures of the last whole sign-off run that was recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 9 14 9 9 9 8 7 10 14
+
+   * - Level
+     - RTL
+     - Flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - amc_slice (16 words)
+     - d3c164e
+     - 4c759c7
+     - placed
+     - +5.0 ps
+     - 0
+     - -8.8 ps (no repair yet)
+     - 0
+     - not run
+     - 30,832 cells
+     - ``slice_placement.rst``
+   * - amc_slice
+     - 5baa33a
+     - 51ea505
+     - routed, GDS, views
+     - +13.1 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 router markers
+     - 6,270
+     - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 1
+     - 5baa33a
+     - 1394103
+     - sign-off
+     - +31 ps
+     - 0
+     - +2.0 ps
+     - 0
+     - pass
+     - 6,045
+     - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 2
+     - 5baa33a
+     - 449940b
+     - sign-off
+     - +20 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - pass
+     - 6,190
+     - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 3
+     - 5baa33a
+     - 246b386
+     - sign-off
+     - +24 ps
+     - 0
+     - -1.0 ps
+     - 0
+     - pass
+     - 6,155
+     - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 4
+     - 5baa33a
+     - 51ea505
+     - sign-off
+     - +24.2 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - pass
+     - 6,211
+     - ``slice_signoff.rst``
+   * - emory_amc
+     - d3c164e
+     - 3a3b6e5
+     - placed, global route
+     - -208.0 ps placed, -348.4 ps routed globally
+     - -0.91 ns
+     - +13.3 ps
+     - 0
+     - not run
+     - 8,618
+     - ``top_signoff.rst``
+   * - emory_amc
+     - 5baa33a
+     - df60071
+     - placed on the routed slice's views
+     - +28.7 ps
+     - 0
+     - +47.1 ps
+     - 2 (global route)
+     - not run
+     - not recorded
+     - ``top_signoff.rst``
+   * - emory_amc
+     - 5baa33a
+     - e2bc615
+     - clock tree, global route
+     - +13.1 ps placed, -51.8 ps clocked, -147.6 ps routed globally
+     - -0.39 ns clocked
+     - +9.3 ps
+     - 2
+     - not run
+     - 8,623
+     - ``top_signoff.rst``
