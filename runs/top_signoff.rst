@@ -107,8 +107,8 @@ fill (up to 141% near 404, 70 um).
 
 Detailed routing was tried by hand once, on the clock tree of commit ed9817f with the two conditions of the
 routing stage turned off, to see whether the router closes the strip. Its violations fell from 41,697 after the
-first pass to 34,417, 11,467, 10,012, 7,977 and 4,189 over the next five iterations, at about four minutes each.
-That trial is not a result of the flow and gave no sign-off input.
+first pass to 34,417, 11,467, 10,012, 7,977 and 4,189 over the next five iterations, and the sixth stood at 3,669
+after 37 minutes in all, when it was stopped. That trial is not a result of the flow and gave no sign-off input.
 
 What remains
 ------------
