@@ -38,7 +38,8 @@ Supply
 
 The top's M8 and M9 mesh is fed from bump sites on M9. This block assumes a site every 40 um along each M9 strap,
 with the straps of each rail 40 um apart and the VDD and VSS columns 20 um apart, none of them in the 10 um strip
-along the macro's south edge. The places are listed by the floorplan step in ``reports/bumps.rpt``. They are an
+along the macro's south edge, and each bump feeds 16 um of its strap. The places are listed by the floorplan step in
+``reports/bumps.rpt`` and given to sign-off as its supply sources. They are an
 assumption until the package team fixes the bump map, and the IR-drop figures rest on them. The drop limit of 3% per rail is shared
 as 2.5% for the top and 0.5% inside each slice.
 
