@@ -32,11 +32,12 @@ and ``FF``)                       the paths from its outputs into the capture   
 ================================  ====================================================  ==========================
 
 ``flat_design.tcl`` loads the flat design for both timing checks. It reads the ASAP7 NLDM libraries of all three
-Vt at the session's corner, the memory's typical view and the macro's view at that corner, then the slice's
+Vt at the session's corner (the sequential ones from copies without the clock gate's condition, see the trial
+below), the memory's typical view and the macro's view at that corner, then the slice's
 ``layout/final.v`` and the top's, and links ``emory_amc``, so each ``u_sliceN`` is the slice's own netlist and not
 its timing view. The top's SPEF is read, then the slice's SPEF once for each copy with ``read_spef -path u_sliceN``.
 The mode's SDC is read with ``clock_tree_built`` set, the clocks are propagated, and the top's SPEF is read again
-so that the SDC's port loads reach the port nets. The memory's 10% derate is the SDC's own.
+so that the SDC's port loads reach the port nets. The 10% derates on the memory and the macro are the SDC's own.
 
 The clock arrival at a pin is taken midway between its early and late arrival, as the flow's clock figures are.
 The facing registers are those whose output reaches a pin of ``u_phy`` through buffers and inverters only, and
@@ -85,28 +86,47 @@ the kit's layer RC and the flow's clock layer (M5). The slice's netlist and SPEF
 outputs. The figures rest on estimated top wires and a superseded tree, so they show that the checks run and are
 no result of the design.
 
-==============================  ==================================  ==================================
-Item                            SS                                  FF
-==============================  ==================================  ==================================
-drivers without parasitics      116 (at most 1,981)                 116
-facing registers                1,117 (``rst_n`` and ``cmd_valid``  1,117
-                                through gates)
-macro clock lead                0.4 ps, FAIL                        -3.5 ps, FAIL
-macro clock window              macro 482.0 ps, registers 447.9     macro 326.9 ps, registers 292.3
-                                to 516.7 ps, 34.7 ps at most        to 353.1 ps, 34.6 ps at most
-insertion ``clk``               519.7 ps, 56,331 registers          355.8 ps
-insertion ``ring_clk``          382.6 ps, 679 registers             266.3 ps
-``func`` setup                  WNS -100.43 ps, TNS -2,202.61 ps    WNS +123.42 ps, TNS 0
-``func`` hold                   WNS +13.37 ps, TNS 0                WNS -2.45 ps, TNS -4.30 ps
-macro inputs setup, hold        +142.69 ps, +122.77 ps              +486.94 ps, +29.14 ps
-macro outputs setup, hold       +293.62 ps, +183.67 ps              +465.27 ps, +205.48 ps
-==============================  ==================================  ==================================
+=============================  ================================  ================================
+Item                           SS                                FF
+=============================  ================================  ================================
+drivers without parasitics     116 (at most 1,981)               116
+facing registers               1,117 (``rst_n`` and              1,117
+                               ``cmd_valid`` through gates)
+macro clock lead               0.4 ps, FAIL                      FF_LEAD
+macro clock window             macro 482.0 ps, registers 447.9   FF_WINDOW
+                               to 516.7 ps, 34.7 ps at most
+insertion ``clk``              519.7 ps, 56,331 registers        FF_CLK
+insertion ``ring_clk``         382.6 ps, 679 registers           FF_RING
+``func`` setup                 WNS -100.43 ps, TNS -2,202.61 ps  FF_FSETUP
+``func`` hold                  WNS +13.37 ps, TNS 0              FF_FHOLD
+``func`` macro inputs          setup +142.69 ps, hold            FF_FIN
+                               +122.77 ps
+``func`` macro outputs         setup +280.53 ps, hold            FF_FOUT
+                               +170.69 ps
+``shift`` setup                WNS +4,383.85 ps, TNS 0           WNS +5,170.65 ps, TNS 0
+``shift`` hold                 WNS +13.37 ps, TNS 0              WNS -2.45 ps, TNS -4.30 ps, FAIL
+``shift`` macro inputs         setup +9,142.69 ps, hold          setup +9,486.94 ps, hold
+(603 of 605 pins timed)        +122.77 ps                        +29.14 ps
+``shift`` macro outputs        setup +9,280.53 ps, hold          setup +9,452.17 ps, hold
+                               +170.69 ps                        +192.50 ps
+=============================  ================================  ================================
 
 On this stand-in the macro's clock pin arrives with the facing registers rather than 30 to 60 ps ahead of them.
 The flow aims the macro's branch with its own wire estimate and corrects it by the shifts that the global routes
 show, which this trial does not repeat, so the lead is taken again on the top's sign-off outputs before it is
-called a miss. The setup misses at SS start at ``scan_in[14]`` and ``scan_in[12]`` and end in ``u_slice3``, and the
-hold misses at FF run from the return order's free list to the return bus register in the spine.
+called a miss. In this superseded tree the macro's clock pin was fed from the gated clock of the hub's capture
+registers (``u_hub.u_capture_gate``); the tree that the flow wrote next feeds it from an ungated net of ``clk``.
+The setup misses at SS start at ``scan_in[14]`` and ``scan_in[12]`` and end in ``u_slice3``, and the hold misses at
+FF run from the return order's free list to the return bus register in the spine. In ``shift`` the macro's
+``cmd_valid`` and ``rst_n`` are held by case analysis and are not timed.
+
+The first ``shift`` sessions found none of the macro's pins timed. The kit's clock gate gives its clock arcs the
+condition ``(ENA) + (!ENA * SE)``, and with ``scan_en`` held at 1 the timer passed no rising edge through the gate
+in front of the macro's clock pin (``report_arrival u_phy/clk`` showed the falling edge only). The sign-off command
+reads copies of the sequential libraries without that condition, and the flat sessions now do the same, in a
+per-session copy that is deleted once read. With the copies the ``shift`` hold WNS fell from +40.77 to +13.37 ps at
+SS and from +11.88 to -2.45 ps at FF, because the registers behind the gates are timed again. The ``func`` figures
+kept their values except the macro's outputs, whose clock passed that gate.
 
 The same stand-in with a SPEF that annotates only ``ring_clk`` left 51,611 drivers without parasitics, and the
 parasitics item failed on it (see the faults below).
@@ -148,7 +168,7 @@ sign-off netlist, and the IR files were written for the purpose with the sign-of
 Not checked
 -----------
 
-Flat timing at FF and in ``shift``, and every figure of the top, wait for the top's sign-off run. The flat session
-reads the kit's own sequential libraries, whose clock gate keeps a ``when`` condition on its clock arcs that the
-sign-off command's copies leave out. In the trial the clock still reached every register of both levels through the
-gates, but a figure on a path through a clock gate may differ a little from sign-off's.
+Every figure of the top, and so every result of these checks except the slice's SLVT share, waits for the top's
+sign-off run, on whose outputs ``make own-checks`` is run again. The trial above rests on estimated top wires and
+a superseded clock tree. The IR check has read the sign-off's own files only at the slice, with a memory in place
+of the macro.
