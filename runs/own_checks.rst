@@ -92,17 +92,17 @@ Item                           SS                                FF
 drivers without parasitics     116 (at most 1,981)               116
 facing registers               1,117 (``rst_n`` and              1,117
                                ``cmd_valid`` through gates)
-macro clock lead               0.4 ps, FAIL                      FF_LEAD
-macro clock window             macro 482.0 ps, registers 447.9   FF_WINDOW
-                               to 516.7 ps, 34.7 ps at most
-insertion ``clk``              519.7 ps, 56,331 registers        FF_CLK
-insertion ``ring_clk``         382.6 ps, 679 registers           FF_RING
-``func`` setup                 WNS -100.43 ps, TNS -2,202.61 ps  FF_FSETUP
-``func`` hold                  WNS +13.37 ps, TNS 0              FF_FHOLD
-``func`` macro inputs          setup +142.69 ps, hold            FF_FIN
-                               +122.77 ps
-``func`` macro outputs         setup +280.53 ps, hold            FF_FOUT
-                               +170.69 ps
+macro clock lead               0.4 ps, FAIL                      -3.5 ps, FAIL
+macro clock window             macro 482.0 ps, registers 447.9   macro 326.9 ps, registers 292.3
+                               to 516.7 ps, 34.7 ps at most      to 353.1 ps, 34.6 ps at most
+insertion ``clk``              519.7 ps, 56,331 registers        355.8 ps
+insertion ``ring_clk``         382.6 ps, 679 registers           266.3 ps
+``func`` setup                 WNS -100.43 ps, TNS -2,202.61 ps  WNS +123.42 ps, TNS 0
+``func`` hold                  WNS +13.37 ps, TNS 0              WNS -2.45 ps, TNS -4.30 ps, FAIL
+``func`` macro inputs          setup +142.69 ps, hold            setup +486.94 ps, hold
+                               +122.77 ps                        +29.14 ps
+``func`` macro outputs         setup +280.53 ps, hold            setup +452.17 ps, hold
+                               +170.69 ps                        +192.50 ps
 ``shift`` setup                WNS +4,383.85 ps, TNS 0           WNS +5,170.65 ps, TNS 0
 ``shift`` hold                 WNS +13.37 ps, TNS 0              WNS -2.45 ps, TNS -4.30 ps, FAIL
 ``shift`` macro inputs         setup +9,142.69 ps, hold          setup +9,486.94 ps, hold
