@@ -9,7 +9,6 @@ module amc_arbiter #(
     input  wire        command_accepted,
     input  wire        release_valid,
     input  wire [1:0]  release_slice,
-    input  wire [3:0]  backlog,
     output reg  [3:0]  bst_grant,
     output reg  [3:0]  evt_read_grant,
     output reg  [3:0]  evt_write_grant,
@@ -17,7 +16,8 @@ module amc_arbiter #(
 );
 
     localparam [6:0] BUFFER_ENTRIES = 7'd64;
-    localparam [6:0] BACKLOG_RESERVE = 7'd16;
+    localparam [6:0] RESERVE = 7'd16;
+    localparam [6:0] FLOOR = 7'd4;
     localparam [3:0] SKID_CREDITS = SKID_DEPTH;
 
     genvar slice;
@@ -27,6 +27,7 @@ module amc_arbiter #(
     wire [3:0] head_valid;
     wire [3:0] head_write;
     wire [3:0] share_room;
+    wire [3:0] floor_room;
     wire [3:0] released;
     wire [3:0] read_room;
     wire [3:0] eligible;
@@ -47,7 +48,7 @@ module amc_arbiter #(
     reg        skid_room;
 
     // eligibility of each slice's oldest burst
-    assign read_room = {4{buffer_room}} & share_room & ({4{buffer_open}} | ~backlog);
+    assign read_room = {4{buffer_room}} & share_room & ({4{buffer_open}} | floor_room);
     assign eligible = head_valid & (head_write | read_room);
     assign blocked = head_valid & ~head_write & ~read_room;
 
@@ -127,18 +128,17 @@ module amc_arbiter #(
         end
     end
 
-    // a slice whose returned bursts wait in the buffer, behind a stalled or
-    // slow return link, takes a new entry only while more than the reserve
-    // is free, because two stalled links within their shares could otherwise
-    // fill the buffer and stop the slices that still drain
+    // above the reserve any slice may take an entry, and below it only a
+    // slice that holds fewer than the floor, so that the stalled slices
+    // together leave an entry for each port that still drains
     always @(posedge clk) begin
         if (reset) begin
             buffer_open <= 1'b1;
         end else begin
             case ({any_read_grant, release_valid})
-                2'b10: buffer_open <= (free_entries > BACKLOG_RESERVE + 7'd1);
-                2'b01: buffer_open <= (free_entries >= BACKLOG_RESERVE);
-                default: buffer_open <= (free_entries > BACKLOG_RESERVE);
+                2'b10: buffer_open <= (free_entries > RESERVE + 7'd1);
+                2'b01: buffer_open <= (free_entries >= RESERVE);
+                default: buffer_open <= (free_entries > RESERVE);
             endcase
         end
     end
@@ -177,6 +177,7 @@ module amc_arbiter #(
             reg  [6:0] limit_less_one;
             reg  [6:0] held;
             reg        room;
+            reg        below_floor;
 
             assign share_value = share[7*slice +: 7];
             assign released[slice] = release_valid & (release_slice == slice);
@@ -235,7 +236,20 @@ module amc_arbiter #(
                 end
             end
 
+            always @(posedge clk) begin
+                if (reset) begin
+                    below_floor <= 1'b1;
+                end else begin
+                    case ({read_grant[slice], released[slice]})
+                        2'b10: below_floor <= (held < FLOOR - 7'd1);
+                        2'b01: below_floor <= (held <= FLOOR);
+                        default: below_floor <= (held < FLOOR);
+                    endcase
+                end
+            end
+
             assign share_room[slice] = room;
+            assign floor_room[slice] = below_floor;
         end
     endgenerate
 

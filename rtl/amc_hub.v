@@ -45,7 +45,6 @@ module amc_hub (
     wire         command_accepted;
     wire         release_valid;
     wire [1:0]   release_slice;
-    wire [3:0]   backlog;
     wire         buffer_write;
     wire [5:0]   buffer_write_address;
     wire         buffer_read;
@@ -69,7 +68,6 @@ module amc_hub (
         .command_accepted (command_accepted),
         .release_valid    (release_valid),
         .release_slice    (release_slice),
-        .backlog          (backlog),
         .bst_grant        (bst_grant),
         .evt_read_grant   (evt_read_grant),
         .evt_write_grant  (evt_write_grant),
@@ -138,8 +136,7 @@ module amc_hub (
         .bus_from_buffer      (bus_from_buffer),
         .bus_valid            (bus_valid),
         .release_valid        (release_valid),
-        .release_slice        (release_slice),
-        .backlog              (backlog)
+        .release_slice        (release_slice)
     );
 
     amc_return_buffer u_return_buffer (

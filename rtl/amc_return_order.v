@@ -14,8 +14,7 @@ module amc_return_order (
     output wire       bus_from_buffer,
     output reg  [3:0] bus_valid,
     output reg        release_valid,
-    output reg  [1:0] release_slice,
-    output wire [3:0] backlog
+    output reg  [1:0] release_slice
 );
 
     localparam ENTRIES = 64;
@@ -412,7 +411,6 @@ module amc_return_order (
             assign drain_ready[slice] = filled_any & credit_any & drain_spaced;
             assign bypass_ready[slice] = ~filled_any & credit_any & bypass_spaced;
             assign queued_nonzero[slice] = (queued != 7'd0);
-            assign backlog[slice] = filled_any;
             assign heads[6*slice +: 6] = head;
             assign tails[6*slice +: 6] = tail;
         end
