@@ -1219,10 +1219,61 @@ module tb_emory_amc;
     wait_done(20000, what);
   endtask
 
+  // the second stalled port fills its return FIFO first, so it has no burst waiting in the buffer
+  // when it asks for entries beside the first, which holds its share; the floor gives it 4 entries
+  // and keeps the rest for the other ports
+  task automatic stalled_floor();
+    longint prior [PORTS];
+    longint prior_reads [PORTS];
+    longint taken [PORTS];
+    longint first;
+    load_set("directed_full", 0);
+    for (int p = 0; p < PORTS; p++) begin
+      prior[p] = total_reads[p] + total_writes[p];
+      prior_reads[p] = total_reads[p];
+    end
+    rsp_mode[1] = 2;
+    rsp_mode[2] = 2;
+    start_port(2, 1, 0);
+    driver_total[2] = 8;
+    burst_total[2] = 8;
+    beat_total[2] = 8;
+    fill_until_still(2, 400, taken[2]);
+    start_port(1, 1, 0);
+    fill_until_still(1, 400, taken[1]);
+    driver_total[2] = request_count[2];
+    burst_total[2] = burst_count[2];
+    beat_total[2] = beat_count[2];
+    fill_until_still(2, 400, taken[2]);
+    for (int p = 1; p < 3; p++)
+      taken[p] -= prior_reads[p];
+    $display("rsp_stall: stalled ports 1 and 2 took %0d and %0d reads", taken[1], taken[2]);
+    if (taken[1] != 56 || taken[2] != 12)
+      fail($sformatf("rsp_stall, floor: stalled ports 1 and 2 took %0d and %0d reads, expected 56 and 12 (8 in the return FIFO, then the share and the floor)",
+                     taken[1], taken[2]));
+    first = cycle;
+    start_port(0, 1, 0);
+    start_port(3, 1, 0);
+    while ((total_reads[0] + total_writes[0] - prior[0] < burst_count[0] ||
+            total_reads[3] + total_writes[3] - prior[3] < burst_count[3]) && cycle < first + 2000)
+      @(posedge clk);
+    if (total_reads[0] + total_writes[0] - prior[0] != burst_count[0] ||
+        total_reads[3] + total_writes[3] - prior[3] != burst_count[3])
+      fail($sformatf("rsp_stall, floor: ports 0 and 3 issued %0d of %0d and %0d of %0d bursts beside two stalled links",
+                     total_reads[0] + total_writes[0] - prior[0], burst_count[0],
+                     total_reads[3] + total_writes[3] - prior[3], burst_count[3]));
+    if (total_reads[1] - prior_reads[1] != taken[1] || total_reads[2] - prior_reads[2] != taken[2])
+      fail("rsp_stall, floor: a stalled port took a further read while the others were granted");
+    rsp_mode[1] = 0;
+    rsp_mode[2] = 0;
+    wait_done(20000, "rsp_stall, floor");
+  endtask
+
   task automatic run_rsp_stall();
     load_set("rsp_stall", 0);
     stalled_phase(4'b0001, "rsp_stall, link 0 stalled");
     stalled_phase(4'b0101, "rsp_stall, links 0 and 2 stalled");
+    stalled_floor();
   endtask
 
   task automatic run_main_reset();
@@ -1305,7 +1356,7 @@ module tb_emory_amc;
     bursts = total_reads[p];
   endtask
 
-  // reads of one port in flight under a long macro latency, bounded by its share and the 64 entries
+  // reads of one port in flight under a long macro latency, bounded by its share and the reserve
   task automatic share_in_flight(logic [31:0] share, longint want);
     longint prior;
     longint first;
@@ -1462,9 +1513,9 @@ module tb_emory_amc;
     wait_done(2000, "share 0");
     check_counters(t_burst - t_request - 40, t_burst - t_request, "ring, share 0");
 
-    // shares bound the entries that a port holds; above 64 they act as 64
+    // shares bound the entries that a port holds, and alone it stops at the reserve of 16 free
     share_in_flight(48, 48);
-    share_in_flight(100, 64);
+    share_in_flight(100, 48);
     share_in_flight(10, 10);
     ring_write_share(0, 48);
   endtask
@@ -1496,7 +1547,8 @@ module tb_emory_amc;
       fail("round robin: too few bursts checked");
   endtask
 
-  // read R and write W of slice 0 to one burst while every entry is reserved by reads in flight
+  // reads in flight under a long latency: port 1 up to its share, port 2 up to the floor below the
+  // reserve, and then port 0's read R and write W to one burst and port 3's writes beside them
   task automatic directed_full();
     longint prior [PORTS];
     longint prior_reads [PORTS];
@@ -1513,23 +1565,26 @@ module tb_emory_amc;
       @(posedge clk);
     wait_cycles(30);
     start_port(2, 1, 0);
-    while (total_reads[2] - prior_reads[2] < 16 && cycle < first + 300)
+    while (total_reads[2] - prior_reads[2] < 4 && cycle < first + 300)
       @(posedge clk);
     wait_cycles(30);
-    if (total_reads[1] - prior_reads[1] != 48 || total_reads[2] - prior_reads[2] != 16)
-      fail($sformatf("directed: ports 1 and 2 were granted %0d and %0d reads in flight, expected 48 (share) and 16 (the rest of 64)",
+    if (total_reads[1] - prior_reads[1] != 48 || total_reads[2] - prior_reads[2] != 4)
+      fail($sformatf("directed: ports 1 and 2 were granted %0d and %0d reads in flight, expected 48 (share) and 4 (floor)",
                      total_reads[1] - prior_reads[1], total_reads[2] - prior_reads[2]));
     start_port(0, 1, 0);
     start_port(3, 1, 0);
     wait_cycles(150);
     if (cycle - first > 380)
-      fail("directed: the full buffer did not last until the check");
-    if (total_reads[0] + total_writes[0] != prior[0])
-      fail("directed: slice 0 was granted a burst while its oldest, a read, had no free entry");
+      fail("directed: the reads in flight did not last until the check");
+    if (total_reads[2] - prior_reads[2] != 4)
+      fail($sformatf("directed: port 2 holds %0d entries below the reserve, above the floor of 4", total_reads[2] - prior_reads[2]));
+    if (total_reads[0] + total_writes[0] - prior[0] != burst_count[0])
+      fail($sformatf("directed: slice 0 issued %0d of %0d bursts with 12 entries free", total_reads[0] + total_writes[0] - prior[0],
+                     burst_count[0]));
     if (total_writes[3] + total_reads[3] - prior[3] != 60)
-      fail($sformatf("directed: port 3 issued %0d of 60 writes while the return buffer was full", total_writes[3] + total_reads[3] - prior[3]));
+      fail($sformatf("directed: port 3 issued %0d of 60 writes while port 2's read waited", total_writes[3] + total_reads[3] - prior[3]));
     latency_override = 0;
-    wait_done(20000, "directed, full buffer");
+    wait_done(20000, "directed, share and floor");
   endtask
 
   task automatic run_directed();
