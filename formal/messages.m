@@ -2,11 +2,11 @@ const
   SLICES: 2;
   BUFFER: 3;
   SHARE: 2;
-  -- a slice with returned bursts waiting in the buffer needs more than this free
+  -- reserve: a slice holding FLOOR or more entries needs more than this free
   BACKLOG: 1;
-  -- 0 as planned; otherwise a slice holding fewer entries needs one free entry
-  -- and any other slice more than BACKLOG, with or without returned bursts
-  FLOOR: 0;
+  -- 0 gives the first rule, in which only a slice with returned bursts waiting
+  -- in the buffer needs more than BACKLOG free
+  FLOOR: 1;
   QUEUE: 2;
   SKID: 2;
   CREDITS: 1;

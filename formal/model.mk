@@ -3,8 +3,9 @@ FORMAL_OUT ?= build/formal
 # one thread, so that a failing run prints the same counterexample every time
 FORMAL_THREADS ?= 1
 
-# message model at three slices: two stalled links against a third slice
-MESSAGES_THREE := SLICES=3 BUFFER=2 SHARE=1 BACKLOG=1 BURSTS=2
+# message model at three slices: two stalled links against a third slice; the
+# reserve exceeds the floors of the two other slices, as 16 > 3 x 4 at full size
+MESSAGES_THREE := SLICES=3 BUFFER=4 SHARE=2 BACKLOG=3 FLOOR=1 BURSTS=2
 
 FORMAL_RUNS := messages_two messages_three return_order
 
