@@ -119,7 +119,7 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
    * - DR-21
      - serious
      - Links 0 and 2 stalled with the plan's shares of 48: the two slices take all 64 entries, the other ports' reads stop and their writes wait behind them. Found by the bench run ``rsp_stall`` on the first RTL.
-     - A slice that has returned bursts waiting in the buffer gets a new entry only while more than 16 are free. A lone stream and ports that drain are not affected.
+     - Below 16 free entries a slice gets a new entry only while it holds fewer than 4 (replaced the first rule, which counted only slices with bursts waiting in the buffer; see DR-23). A lone stream is not affected.
      - bench ``rsp_stall``; bench ``directed`` (share and buffer-full cases)
    * - DR-22
      - serious
@@ -129,8 +129,8 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
    * - DR-23
      - serious
      - The backlog rule of DR-21 counts only beats waiting in the buffer. A slice whose link stalls while its beats still fit its return FIFO has no backlog, so it takes entries down to the last one. Two such slices fill the buffer, and a third slice's read, and the write behind it, are never granted. Found by the Murphi message model at three slices (deadlock); the bench's ``rsp_stall`` pattern does not reach it.
-     - Open. The model passes with a floor added: a slice takes an entry while more than 16 are free or while it holds fewer than 4. The RTL still has the DR-21 rule.
-     - ``make model`` (``messages_three`` fails); a bench pattern for ``rsp_stall`` to be added with the fix
+     - Fixed. A slice takes an entry while more than 16 are free or while it holds fewer than 4, for every slice, and the backlog rule of DR-21 is gone. Stalled slices leave at least 4 entries free.
+     - bench ``rsp_stall`` (one stalled port fills its return FIFO, then takes 4 entries beside another that holds its share, while ports 0 and 3 issue all their bursts); bench ``directed`` (share and floor under a long latency); ``make model`` (``messages_three`` with the floor)
    * - DR-24
      - minor
      - A share of 64: a beat frees its buffer entry when it leaves the buffer but pops the tracker some cycles later, so a new read can take the entry while the tracker still holds the old one, and the tracker then holds share + 1 reads. Found by the Murphi message model with a tracker of share places.

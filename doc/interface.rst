@@ -113,7 +113,7 @@ slices competing at the arbiter                        one burst a cycle is gran
 a read when the return buffer or the port's share      the port's oldest burst waits and the port's later bursts
 is full                                                wait behind it; other ports are not held
 the return link of a port stalled                      the port's reads hold their buffer entries, at most its share,
-                                                       and further entries only while more than 16 are free
+                                                       and at most 4 while 16 or fewer are free
 ``cmd_ready`` low                                      no burst is launched to the macro and none is lost
 =====================================================  ==========================================================
 
@@ -269,10 +269,9 @@ Pin                  Direction  Width  Function
 The slice reports each burst as it enters its output queue with one cycle of ``bst_want``, and
 ``bst_want_write`` gives its type, so the top knows the type of every queued burst in queue order. The top
 grants a slice only a burst that it has reported and not yet granted, and grants a read only when the return
-buffer has a free entry and the slice holds fewer entries than its share. A slice that has returned bursts waiting
-in the buffer for its return link gets a new entry only while more than 16 entries are free. This keeps entries for
-the ports that drain when the stalled ports' beats wait in the buffer, but not in every case (see the design review
-table, DR-23). Each cycle of ``bst_grant`` launches
+buffer has a free entry, the slice holds fewer entries than its share, and either more than 16 entries are free or
+the slice holds fewer than 4. The rule is the same for every slice, whether or not its return link drains, so
+stalled links always leave entries for the other ports. Each cycle of ``bst_grant`` launches
 exactly one burst, the oldest in the queue, which appears on ``bst_*`` exactly two cycles later (``bst_grant``
 high in cycle c gives ``bst_valid`` high in cycle c + 2). A read burst's tracker entry is written when it is
 launched. For a read ``bst_data`` and ``bst_mask`` are zero.

@@ -14,8 +14,10 @@ Message model
 Each slice queues bursts (writes, reads and empty reads) in its output queue and reports each one with its type
 as it enters. The arbiter keeps a FIFO of reported types for each slice and grants a slice only when its oldest
 reported burst is eligible. A write is eligible whenever the skid can take it. A read is eligible when the return
-buffer has a free entry, the slice holds fewer entries than its share, and, if the slice has returned bursts
-waiting in the buffer, more than ``BACKLOG`` entries are free. A read grant takes an entry from the free list and
+buffer has a free entry, the slice holds fewer entries than its share, and either more than ``BACKLOG`` entries
+are free or the slice holds fewer than ``FLOOR``. ``BACKLOG`` and ``FLOOR`` are the reserve and the floor of the
+design at the model's size. With ``FLOOR`` 0 the model has the first rule instead, in which only a slice with
+returned bursts waiting in the buffer needs more than ``BACKLOG`` free. A read grant takes an entry from the free list and
 appends it to the slice's entry queue and to the fill order. A grant reaches the slice in grant order and launches
 the slice's oldest burst into the skid, and a read's tracker entry is written at its launch. The macro takes the
 skid head while ``cmd_ready`` is high, executes commands in order on a small memory and returns read data in
@@ -124,16 +126,20 @@ from ``make model`` on one thread of the build machine.
 ================  ==================================================  ==========  ======  ==========================
 Run               Size                                                States      Time    Result
 ================  ==================================================  ==========  ======  ==========================
-messages_two      2 slices, buffer 3, share 2, backlog threshold 1,   878,902     36 s    no error
+messages_two      2 slices, buffer 3, share 2, reserve 1, floor 1,     658,002     30 s    no error
                   output queue 2, skid 2, 1 return credit, 3 bursts
                   a slice
-messages_three    3 slices, buffer 2, share 1, backlog threshold 1,   1,431,191   73 s    deadlock (first finding)
+messages_three    3 slices, buffer 4, share 2, reserve 3, floor 1,     2,009,912   185 s   no error
                   2 bursts a slice, the rest as above
 return_order      2 slices, buffer 3, share 2, tracker 3, 2 return    584,532     195 s   no error
                   credits, spacing 1 and 2
 ================  ==================================================  ==========  ======  ==========================
 
-``make model`` therefore fails until the first finding below is resolved in the specification.
+The model's reserve and floor are scaled from the design's 16 and 4 by the condition that makes the rule work, a
+reserve larger than the floors of all other slices together (16 > 3 x 4). The floor is 1, the smallest that has an
+effect, so at three slices the reserve is 3 and the buffer 4. At two slices a stalled slice cannot fill the buffer
+within its share, and the reserve of 1 lets a lone slice reach its share. The figures are from ``make model`` on
+the commit that set ``FLOOR`` to 1.
 
 Decisions
 ---------
@@ -156,7 +162,9 @@ These points are not stated by the specification and were decided while writing 
 Findings
 --------
 
-**Two stalled links still take every entry.** ``messages_three`` deadlocks with the backlog rule in place:
+**Two stalled links still take every entry.** This finding is resolved by the floor. ``messages_three`` at its former
+size (buffer 2, share 1, threshold 1) deadlocks with the first rule, in which only a slice with returned bursts
+waiting in the buffer needs more than the threshold free:
 
 #. Slices 0 and 2 each queue two reads, slice 1 a read and then a write.
 #. The first reads of slices 0 and 2 are granted. Each slice then holds its one-entry share and the buffer of two
@@ -173,18 +181,21 @@ first new read returns, about 40 cycles later, while the other ports send no rea
 writes behind them, then wait as long as A and C are stalled. The backlog rule depends on what a slice's link has
 done so far, and a link can stop after its slice has taken entries.
 
-A rule that holds whatever the links do is to let a slice take an entry while more than 16 are free, or while it
-holds fewer than 4 entries. Entries taken while more than 16 are free leave at least 16, and below that each
+The rule that replaced it, and holds whatever the links do, lets a slice take an entry while more than 16 are free,
+or while it holds fewer than 4 entries. Entries taken while more than 16 are free leave at least 16, and below that each
 stalled slice can add at most 4, so three stalled slices leave at least 4 entries, and a port that holds fewer
 than 4 is granted one as soon as one is free. A lone stream still reaches its share of 48. The threshold must
 exceed the floors of the other ports (16 > 3 x 4), which at three slices takes a buffer of 4, a threshold of 3
-and a floor of 1. The model has this rule as ``FLOOR`` (0 as planned). At that size, with shares of 2, 3 bursts a
+and a floor of 1. The model has this rule with ``FLOOR`` 1, and ``FLOOR`` 0 gives the first rule. At that size, with shares of 2, 3 bursts a
 slice and reads and writes only, the floor rule gave no error in 27,583,938 states (1,307 s on two threads). The
 same size with the plan's rule had no verdict after about 1,400 s, and is not needed to show the fault.
 
-Bench test: ``rsp_stall``, with one link stalled until its slice holds its share, a second link stalled while its
-return FIFO is full, its slice then sending at least 16 reads while the other ports send none, and then reads
-from the other ports, which must be granted.
+At the size of ``messages_three`` (2 bursts a slice) the first rule gives no error either (3,539,773 states,
+330 s), because each stalled slice needs one read for its return FIFO and two for its share. ``make model`` therefore
+checks the floor at three slices but does not itself show the first rule's deadlock, which the seeded fault below
+shows at the former size. Bench test: ``rsp_stall``, in which port 2's link is stalled while its 8 reads fill its
+return FIFO, port 1's link is stalled until port 1 holds its share, and port 2 then asks for further reads. Port 2
+gets 4 entries and ports 0 and 3 issue all their bursts.
 
 **The read tracker overflows at a share of 64.** ``return_order`` with the share equal to the tracker depth
 reports ``read tracker overflow``. With ``WORDS_PER_PASS`` 8, one slice is granted three reads in cycles 1 to 3.
@@ -291,6 +302,10 @@ kept. Steps are the length of the counterexample.
      - ``deadlock``
      - 15
      - ``latency``
+   * - ``FLOOR`` 0 (the first rule), ``messages_three`` at buffer 2, share 1, threshold 1 (1,431,191 states)
+     - ``deadlock``
+     - 24
+     - ``rsp_stall``
 
 .. list-table:: return_order.m
    :header-rows: 1

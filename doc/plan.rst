@@ -65,9 +65,9 @@ The arbiter sits in the hub next to the macro. It keeps for each slice a FIFO of
 slice has reported and not yet been granted, and grants one slice per cycle round robin among the slices whose
 oldest burst is eligible. A write is eligible whenever it is queued. A read is eligible only when the return buffer
 has a free entry, which the grant reserves, and the slice holds fewer entries than its share (48 of 64 after
-reset). A slice that has returned bursts waiting in the buffer, because its return link is slow or stalled,
-gets a new entry only while more than 16 entries are free, so that two or three stalled links within their shares
-still leave entries to the ports that drain. A slice whose oldest burst is a blocked read is not granted, so its later writes wait behind it, while the
+reset). Below a reserve of 16 free entries a slice gets a new entry only while it holds fewer than 4 (the floor),
+whatever its return link has done. Stalled slices then hold at most 48 entries taken above the reserve and 4 each
+below it, so at least 4 entries stay free and every slice that holds fewer than 4 is granted. A slice whose oldest burst is a blocked read is not granted, so its later writes wait behind it, while the
 other slices go on. The arbiter stops granting when the skid FIFO in front of the macro could not absorb every burst
 already granted, so no burst is lost while ``cmd_ready`` is low.
 
@@ -84,8 +84,7 @@ pipeline register in the spine.
 
 A read holds its entry from grant to the end of its drain, about 8 cycles plus the macro's read latency. With a read
 latency of 32 cycles one slice can stream reads at one burst per cycle within its share of 48, and a slice whose
-return link stalls holds at most its share. The backlog rule does not yet keep entries for the other slices in
-every order of events, as DR-23 of the review table states.
+return link stalls holds at most its share.
 
 The register ring node forwards flits and answers accesses to its registers in one ``ring_clk`` cycle from copies
 held in the ring domain. Configuration writes reach the main domain through a request and acknowledge handshake
