@@ -134,5 +134,5 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
    * - DR-24
      - minor
      - A share of 64: a beat frees its buffer entry when it leaves the buffer but pops the tracker some cycles later, so a new read can take the entry while the tracker still holds the old one, and the tracker then holds share + 1 reads. Found by the Murphi message model with a tracker of share places.
-     - The slice's tracker has 66 places (64 in the memory, the prefetched head and a spare), so share + 1 fits. No bench run streams at a share of 64 yet.
-     - ``stream`` with ``SHARE0`` = 64, to be added
+     - The slice's tracker has 66 places (64 in the memory, the prefetched head and a spare), so share + 1 fits. Since the fix of DR-23 a slice that holds 4 or more entries takes a new one only while more than 16 are free, so no slice holds more than 48 whatever its share.
+     - bench ``ring`` (a share of 100 holds a lone port at 48 reads in flight)
