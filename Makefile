@@ -3,6 +3,11 @@
 
 .DEFAULT_GOAL := help
 
+# the installed flow tree that holds the ASAP7 platform, where the environment
+# does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include flow/flow.mk
 include tools/flow.mk
 include tools/sim.mk
