@@ -87,6 +87,17 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 6,211
      - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 5
+     - 5baa33a
+     - 51ea505
+     - SIGNOFF PASS
+     - +24.2 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - pass
+     - 6,211
+     - ``slice_signoff.rst``
    * - emory_amc
      - d3c164e
      - 3a3b6e5

@@ -42,6 +42,7 @@ Run    Flow commit  Checks failed                            Setup     Hold     
 2      449940b      structure, record                        +20 ps    +5.2 ps   0.488%
 3      246b386      structure, slack                         +24 ps    -1.0 ps   0.348%
 4      51ea505      structure                                +24 ps    +8.0 ps   0.348%
+5      51ea505      none (SIGNOFF PASS)                      +24 ps    +8.0 ps   0.348%
 =====  ===========  =======================================  ========  ========  ========
 
 Run 1. The clock tree step named the memories' clock buffers and the scan enable buffers after the nets that they
@@ -105,18 +106,25 @@ wire length                                 295,189 um
 
 The figures were written to ``runs/signoff.csv`` by the same command with ``--record``.
 
-Open items
-----------
+Run 5
+-----
 
-The structure check fails on 16 inputs that the slice never reads::
+The sign-off configuration of commit bea0b59 lists the 16 address bits that the interface specification ignores
+(bits 1 and 0 of each lane address) as unread inputs, with that reason. Run 5, on the same layout as run 4 and
+with ``--record``, passed every check::
 
-    FAIL  structure    5 of 6 items passed, 78 s
-            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": req_addr[0],
-            req_addr[128], req_addr[129], req_addr[160], req_addr[161] and 11 more
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  slack        36 of 36 items passed, 449 s
+    PASS  ir           2 of 2 items passed, 1777 s
+    PASS  mutants      2 of 2 items passed, 1798 s
+    SIGNOFF PASS amc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-These are bits 1 and 0 of each lane address, which the interface specification ignores. The fault lies in the
-sign-off configuration of the slice, which lists no ``[[allow]]`` entry for them, not in the layout.
+Its figures equal those of run 4 in ``runs/signoff.csv``.
+
+What was not checked
+--------------------
 
 The memories have a typical timing view only, so every path through them and their power are estimates. Flat
-timing of the slice inside the top was not run, and the block views in ``build/flow/amc_slice/views/`` were not
-yet read by the top's flow. The DRC deck ran on 36 of the die's 170 windows.
+timing of the slice inside the top was not run, because the top is not routed. The DRC deck ran on 36 of the die's
+170 windows, as the sign-off command samples a die of this size. The slice's bench is the top's, so the run used
+the RTL of commit bea0b59, before the arbiter's rule of DR-23, which changes only the top's RTL.
