@@ -46,6 +46,8 @@ as 2.5% for the top and 0.5% inside each slice.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS of the top merged with the slices', the flat netlist, the extracted parasitics of
-each level, the team-written macro views, the slice's LEF and its Liberty at SS, TT and FF, the SDC of each mode and
-the budgets of the slice partition.
+The hand-off holds the GDS of the top merged with the slices', the flat netlist, the extracted parasitics of each
+level, the team-written macro views (``views/``), the slice's LEF and its Liberty at SS, TT and FF
+(``make views-slice``), the SDC of each mode (``constraints/``) and the budgets of the slice partition (the slice's
+SDC and ``signoff/amc_slice.toml``). The slice's views, GDS and netlist are built today; the top's GDS, netlist and
+parasitics, and a make target that collects the whole hand-off, follow the top's routing.
