@@ -170,8 +170,13 @@ north margin                         20 um
 die height H                         271 um
 ===================================  ==========
 
-so H is about 270 um, which keeps the 2:1 box (540 x 270 um, 116,640 um2 less the notch's 216 x 135 um). The outline
-is derived again from the synthesized slice, and joins the limits at RTL freeze.
+so H is about 270 um, which keeps the 2:1 box (540 x 270 um, 116,640 um2 less the notch's 216 x 135 um).
+
+The floorplan script derives the outline again from the placed slice, 160.164 x 93.96 um at 48% utilization, and
+from the spine strip's wire count (1,748 wires at 27 usable tracks per um, 64.74 um, rounded up to rows as 68.31 um).
+This gives a box of 576.720 x 288.360 um with the notch from (346.032, 144.180) to the north-east corner, channels of
+11.88, 11.664 and 11.88 um, a corridor of 12.64 um and a north margin of 20.25 um. The die is the L itself (a
+polygon of six vertices), and the core is the same L inset by 1.08 um. The outline joins the limits at RTL freeze.
 
 Links. ``u_slice0`` connects straight up through the north margin. ``u_slice1`` and ``u_slice2`` are reached on M7
 over the slice above them, the only layer that the top can use over a partition. Each slice's link pins lie on its
