@@ -27,7 +27,7 @@ module amc_burst_queue (
     output reg          launch_last
 );
 
-    // A burst is counted from the edge that queues it to the edge that
+    // a burst is counted from the edge that queues it to the edge that
     // launches it, four cycles when the grant comes back two cycles after
     // bst_want. burst_ready is registered from the count before the launch of
     // the same cycle is known, so a fifth entry keeps one burst per cycle.
@@ -56,7 +56,7 @@ module amc_burst_queue (
 
     assign push = burst_valid & burst_ready;
 
-    // A read carries no data, so its tracker fields are kept in the low
+    // a read carries no data, so its tracker fields are kept in the low
     // payload bits, and the payload is passed on for writes alone.
     assign payload[PAYLOAD-1:51] = {burst_mask, burst_data[511:51]};
     assign payload[50:0] = burst_write ? burst_data[50:0] : {burst_last, burst_tag, burst_lanes, burst_words};

@@ -52,7 +52,7 @@ module amc_read_reorder #(
     assign beat_mask = head_lanes;
     assign beat_last = head_last;
 
-    // Each lane has a one-hot word select from the tracker, all zero for a
+    // each lane has a one-hot word select from the tracker, all zero for a
     // lane outside the mask, so a lane is an AND-OR of the burst words.
     generate
         if (WORDS_PER_PASS == 16) begin : one_pass
@@ -72,7 +72,7 @@ module amc_read_reorder #(
             assign beat_valid = returned_valid;
             assign head_pop = returned_valid;
         end else begin : two_passes
-            // The first pass takes words 0 to 7 and the second words 8 to 15
+            // the first pass takes words 0 to 7 and the second words 8 to 15
             // of the held input register. The top sends this slice at most one
             // burst every two cycles, so the register does not change between
             // the passes.

@@ -60,7 +60,7 @@ module amc_read_tracker (
     // pointers
     assign stored = (write_pointer != read_pointer);
 
-    // The head and spare registers and the read in flight hold at most two
+    // the head and spare registers and the read in flight hold at most two
     // entries, so a read is issued only if one of them will be free when its
     // data arrive. The head alone is popped, at most once per cycle.
     assign read_issue = stored & ~(head_valid & ~head_pop & (spare_valid | read_pending));
@@ -103,7 +103,7 @@ module amc_read_tracker (
         .gated_clk (head_clk)
     );
 
-    // The word select of each lane is decoded before the head register, to
+    // the word select of each lane is decoded before the head register, to
     // keep the decoder off the return path. A lane outside the mask selects
     // no word.
     assign next_entry = spare_valid ? spare_entry : read_entry;

@@ -16,7 +16,7 @@ module amc_return_fifo (
     output reg          beat_returned
 );
 
-    // The top sends a burst only against a credit, which comes back on
+    // the top sends a burst only against a credit, which comes back on
     // ret_credit the cycle after its beat is accepted. Eight credits keep one
     // burst per cycle over a round trip of up to eight cycles, of which the
     // slice takes four. The output register is one of the eight entries.
