@@ -83,27 +83,27 @@ EQUIV_LIB_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(f
 EQUIV_JOB = sed -e "s|@TOP@|$*|" -e "s|@CLOCKS@|$($*_CLOCKS)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml
 STRIP_SCAN_OUT = perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput(\s+\[\d+:0\]\s+)scan_out\s*;/wire$$1scan_out;/'
 
-$(FLOW_OUT)/%/eqcheck/reference.v: $(FLOW_OUT)/%/synth.inputs
+$(FLOW_OUT)/%/equiv/reference.v: $(FLOW_OUT)/%/synth.inputs
 	@mkdir -p $(@D)
 	$(call flow_step,reference,$(SYNTH) ref --top $* $(addprefix --lib ,$(FLOW_LIBS)) -I $(RTL_DIR) \
 		$($*_REF_OPTIONS) --remove-port scan_out --findings $@.findings -o $@ $($*_RTL))
 
-$(FLOW_OUT)/%/eqcheck/synth.pass: $(FLOW_OUT)/%/1_synth.v $(FLOW_OUT)/%/eqcheck/reference.v tools/eqcheck.yaml
+$(FLOW_OUT)/%/equiv/synth.pass: $(FLOW_OUT)/%/1_synth.v $(FLOW_OUT)/%/equiv/reference.v tools/eqcheck.yaml
 	@rm -rf $(@D)/synth $@
 	@mkdir -p $(@D)/synth/in
 	@cp $(@D)/reference.v $(@D)/reference.v.boxes $(@D)/synth/in/
 	@cp -r $(FLOW_OUT)/$*/1_synth.stages $(@D)/synth/in/stages
 	@$(STRIP_SCAN_OUT) $< > $(@D)/synth/in/netlist.v
 	@$(EQUIV_JOB) > $(@D)/synth/job.yaml
-	$(call flow_step,eqcheck_synth,cd $$(realpath $(@D)/synth) && $(EQUIV) --config job.yaml)
+	$(call flow_step,equiv_synth,cd $$(realpath $(@D)/synth) && $(EQUIV) --config job.yaml)
 	@touch $@
 
-$(FLOW_OUT)/%/eqcheck/place.pass: $(FLOW_OUT)/%/4_place.v $(FLOW_OUT)/%/eqcheck/reference.v tools/eqcheck.yaml
+$(FLOW_OUT)/%/equiv/place.pass: $(FLOW_OUT)/%/4_place.v $(FLOW_OUT)/%/equiv/reference.v tools/eqcheck.yaml
 	@rm -rf $(@D)/place $@
 	@mkdir -p $(@D)/place/in
 	@cp $(@D)/reference.v $(@D)/reference.v.boxes $(@D)/place/in/
 	@cp -r $(FLOW_OUT)/$*/1_synth.stages $(@D)/place/in/stages
 	@$(STRIP_SCAN_OUT) $< > $(@D)/place/in/netlist.v
 	@$(EQUIV_JOB) > $(@D)/place/job.yaml
-	$(call flow_step,eqcheck_place,cd $$(realpath $(@D)/place) && $(EQUIV) --config job.yaml)
+	$(call flow_step,equiv_place,cd $$(realpath $(@D)/place) && $(EQUIV) --config job.yaml)
 	@touch $@
