@@ -42,7 +42,7 @@ ci-early-top: $(FLOW_TOP)/1_synth.v
 	$(SIGNOFF) run signoff/emory_amc.toml --early $(FLOW_TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/early_top
 
 # every step runs, and the last line counts them
-CI_STEPS ?= ci-function ci-slice eqcheck-slice ci-early-slice ci-early-top ci-floorplan-check
+CI_STEPS ?= ci-function ci-slice equiv-slice ci-early-slice ci-early-top ci-floorplan-check
 
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; rm -f $(CI_OUT)/steps.txt; \

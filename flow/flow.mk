@@ -24,7 +24,7 @@ FLOW_TOP := $(FLOW_OUT)/emory_amc
 FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice final-slice ci-slice \
-	eqcheck-slice synth-top FORCE
+	equiv-slice synth-top FORCE
 
 synth-slice: $(FLOW_SLICE)/1_synth.v
 
@@ -54,7 +54,7 @@ ci-slice: $(FLOW_SLICE)/4_place.odb $(FLOW_SLICE)/4_place.def
 # the top, with the slices as black boxes until their timing view is written
 synth-top: $(FLOW_TOP)/1_synth.v
 
-eqcheck-slice: $(FLOW_SLICE)/eqcheck/reference.v $(FLOW_SLICE)/eqcheck/synth.pass $(FLOW_SLICE)/eqcheck/place.pass
+equiv-slice: $(FLOW_SLICE)/equiv/reference.v $(FLOW_SLICE)/equiv/synth.pass $(FLOW_SLICE)/equiv/place.pass
 
 # Each stage hangs on a stamp that holds the checksums of its inputs. The stamp
 # is rewritten only when one of them changes, so a stage is redone when its

@@ -35,6 +35,6 @@ memory outside the core before any figure is written, which also fails the stage
 Equivalence
 -----------
 
-``make eqcheck-slice`` proves the synthesized and the placed netlist of the same run equal to the RTL, each in
+``make equiv-slice`` proves the synthesized and the placed netlist of the same run equal to the RTL, each in
 about 12 s. One ``AND2x2`` of the placed netlist was changed to an ``OR2x2`` in a copy of the check's inputs, and
 the same job ended NOT-EQUIVALENT with exit code 1, naming a register of ``u_read_tracker`` as the suspect.
