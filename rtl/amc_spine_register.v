@@ -2,9 +2,9 @@ module amc_spine_register (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
-    input  wire [3:0]   bus_valid,
+    input  wire [1:0]   bus_valid,
     input  wire [511:0] bus_data,
-    output reg  [3:0]   ret_valid,
+    output reg  [1:0]   ret_valid,
     output reg  [511:0] ret_data
 );
 
@@ -15,7 +15,7 @@ module amc_spine_register (
 
     always @(posedge clk) begin
         if (reset) begin
-            ret_valid <= 4'd0;
+            ret_valid <= 2'd0;
         end else begin
             ret_valid <= bus_valid;
         end

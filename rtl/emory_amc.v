@@ -88,7 +88,8 @@ module emory_amc (
     wire [2047:0] bst_data;
     wire [255:0]  bst_mask;
     wire [3:0]    ret_valid;
-    wire [511:0]  ret_data;
+    wire [511:0]  ret_data_west;
+    wire [511:0]  ret_data_east;
     wire [3:0]    ret_credit;
     wire [3:0]    evt_request;
     wire [3:0]    evt_beat;
@@ -176,7 +177,7 @@ module emory_amc (
         .bst_data       (bst_data[511:0]),
         .bst_mask       (bst_mask[63:0]),
         .ret_valid      (ret_valid[0]),
-        .ret_data       (ret_data),
+        .ret_data       (ret_data_west),
         .ret_credit     (ret_credit[0]),
         .evt_request    (evt_request[0]),
         .evt_beat       (evt_beat[0]),
@@ -211,7 +212,7 @@ module emory_amc (
         .bst_data       (bst_data[1023:512]),
         .bst_mask       (bst_mask[127:64]),
         .ret_valid      (ret_valid[1]),
-        .ret_data       (ret_data),
+        .ret_data       (ret_data_west),
         .ret_credit     (ret_credit[1]),
         .evt_request    (evt_request[1]),
         .evt_beat       (evt_beat[1]),
@@ -246,7 +247,7 @@ module emory_amc (
         .bst_data       (bst_data[1535:1024]),
         .bst_mask       (bst_mask[191:128]),
         .ret_valid      (ret_valid[2]),
-        .ret_data       (ret_data),
+        .ret_data       (ret_data_east),
         .ret_credit     (ret_credit[2]),
         .evt_request    (evt_request[2]),
         .evt_beat       (evt_beat[2]),
@@ -281,7 +282,7 @@ module emory_amc (
         .bst_data       (bst_data[2047:1536]),
         .bst_mask       (bst_mask[255:192]),
         .ret_valid      (ret_valid[3]),
-        .ret_data       (ret_data),
+        .ret_data       (ret_data_east),
         .ret_credit     (ret_credit[3]),
         .evt_request    (evt_request[3]),
         .evt_beat       (evt_beat[3]),
@@ -371,15 +372,25 @@ module emory_amc (
         .rd_data         (rd_data)
     );
 
-    // return bus register in the spine
-    amc_spine_register u_return_spine (
+    // return bus registers, one under each column
+    amc_spine_register u_return_west (
         .clk       (clk),
         .reset     (reset_spine),
         .scan_en   (scan_en),
-        .bus_valid (bus_valid),
+        .bus_valid (bus_valid[1:0]),
         .bus_data  (bus_data),
-        .ret_valid (ret_valid),
-        .ret_data  (ret_data)
+        .ret_valid (ret_valid[1:0]),
+        .ret_data  (ret_data_west)
+    );
+
+    amc_spine_register u_return_east (
+        .clk       (clk),
+        .reset     (reset_spine),
+        .scan_en   (scan_en),
+        .bus_valid (bus_valid[3:2]),
+        .bus_data  (bus_data),
+        .ret_valid (ret_valid[3:2]),
+        .ret_data  (ret_data_east)
     );
 
     hbm_mc_phy u_phy (
