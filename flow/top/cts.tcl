@@ -369,10 +369,13 @@ source [file dirname [info script]]/../read_constraints.tcl
 estimate_parasitics -placement
 
 # setup at the slow corner, hold at both
-# the delay cells are freed for hold, which the budgets of the input ports
-# need at their first registers
+# The delay cells are freed for the hold repair alone, which the budgets of
+# the input ports need at their first registers; freed for setup as well, the
+# repair strung them as repeaters along the corridor, 40 to 70 ps a cell.
+repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -setup_margin $cts_setup_margin -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 

@@ -12,7 +12,6 @@ read_db $build_dir/5_route.odb
 set clock_tree_built 1
 source [file dirname [info script]]/../read_constraints.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -45,7 +44,10 @@ if {$eco_round} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin 0 -hold_margin $hold_margin
+    repair_timing -setup -setup_margin 0
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_delay_cells]
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]

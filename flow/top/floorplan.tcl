@@ -381,14 +381,15 @@ proc spread_side {names x y_from y_to layer} {
     }
 }
 
-set west_pins [concat [bits ring_in_data 48] ring_in_valid ring_rst_n ring_clk clk rst_n scan_mode scan_en [bits scan_in 20] \
-    [bits scan_out 4 4]]
+set west_pins [concat [bits ring_in_data 48] ring_in_valid ring_rst_n ring_clk clk rst_n scan_mode scan_en [bits scan_in 8 4] \
+    [bits scan_in 4 16] [bits scan_out 4 4]]
 spread_side $west_pins 0 [expr {$m + $pin_edge_margin}] [expr {$strip_height - $pin_edge_margin}] $side_layer
 
-# slice 0's chains end on its south edge in the row channel, so their scan
-# outputs leave beside that channel and their wires run straight west along
-# it, instead of down over slice 1 on M7 and back along the strip
-spread_side [bits scan_out 4] 0 [microns $slice_y1(1)] [microns $slice_y0(0)] $side_layer
+# the chains of the upper slices start and end on their south edges in the
+# row channel, so their scan inputs and slice 0's scan outputs sit beside that
+# channel and their wires run straight along it, where repeaters can stand,
+# instead of over a lower slice on M7 and along the strip
+spread_side [concat [bits scan_in 4] [bits scan_in 4 12] [bits scan_out 4]] 0 [microns $slice_y1(1)] [microns $slice_y0(0)] $side_layer
 set east_pins [concat [bits scan_out 12 8] ring_out_valid [bits ring_out_data 48]]
 spread_side $east_pins $die_width [expr {$macro_top + $macro_halo}] [expr {$notch_y - $pin_edge_margin}] $side_layer
 
@@ -550,9 +551,10 @@ foreach {port edge kind beside direction} {0 south output 0 -1 3 south output 3 
 }
 puts "buffers at slice pins: $pin_buffers"
 
-# every site of the channel rows that the buffers and taps leave free is
-# blocked, so the placer and the repairs put nothing else there; a blockage
-# over a placed cell would make that cell illegal
+# every site of the channel rows that the buffers and taps leave free gets a
+# soft blockage, which keeps the placer's logic out and lets the repairs put
+# repeaters there; with hard blockages the repeaters of wires along or across
+# the channel went to the strip or the north margin, up to 300 um round
 set blockages 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -569,7 +571,7 @@ foreach row [$block getRows] {
     set x [$row_box xMin]
     foreach interval [concat $taken [list [list [$row_box xMax] [$row_box xMax]]]] {
         if {[lindex $interval 0] > $x} {
-            create_blockage -region [list [microns $x] [microns [$row_box yMin]] [microns [lindex $interval 0]] [microns [$row_box yMax]]]
+            create_blockage -soft -region [list [microns $x] [microns [$row_box yMin]] [microns [lindex $interval 0]] [microns [$row_box yMax]]]
             incr blockages
         }
         set x [expr {max($x, [lindex $interval 1])}]

@@ -12,7 +12,6 @@ read_db $build_dir/4_cts.odb
 set clock_tree_built 1
 source [file dirname [info script]]/../read_constraints.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -46,7 +45,10 @@ puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $route_ove
 # buffered 31,000 nets and left setup at -1.08 ns, so only timing is repaired.
 if {$first_setup < 0 || $first_hold < 0} {
     global_route -start_incremental
-    repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $route_setup_margin
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_delay_cells]
     detailed_placement
     check_placement
     set congestion_path $build_dir/reports/route.congestion_first.rpt
