@@ -30,9 +30,9 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place-slice the slice through placement"
 
-# function: lock, design description and bench on the RTL
+# function: lock, design description, bench, coverage and mutants on the RTL
 ci-function:
-	$(SIGNOFF) run signoff/emory_amc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/emory_amc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
 
 # constraints and taps of each level on its placed database, else its netlist
 ci-early-slice: $(FLOW_SLICE)/4_place.def
