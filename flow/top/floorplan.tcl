@@ -260,19 +260,18 @@ foreach inst $memories {
 }
 
 # channels
-# the channels between the slices take no placed cells: repeaters there pull
-# the spine and link wires along them, across only 12 um of tracks. Only the
-# rows next to the slice edges stay, for the buffers at the slice pins below.
+# The middle channel takes no placed cells: repeaters there pull the spine
+# and link wires along it, across only 12 um of tracks. The row channel keeps
+# its rows for the buffers at the slice pins and for the repeaters of the
+# wires that cross it, under soft blockages below; with only the rows next to
+# the slice edges, repeaters found no site and were legalized across a slice
+# into the strip, 100 to 200 um round.
 foreach port {0 1 2 3} {
     lassign [box_of [dict get $slices $port]] slice_x0($port) slice_y0($port) slice_x1($port) slice_y1($port)
 }
 set west_end [expr {max($slice_x1(0), $slice_x1(1))}]
 set east_start [expr {min($slice_x0(2), $slice_x0(3))}]
 set east_end [expr {max($slice_x1(2), $slice_x1(3))}]
-set buffer_band [expr {int(($slice_halo + $pin_buffer_rows * $row_height) * $dbu)}]
-set row_channel_y0 [expr {$slice_y1(1) + $buffer_band}]
-set row_channel_y1 [expr {$slice_y0(0) - $buffer_band}]
-cut_rows_around $block [list [expr {int($m * $dbu)}] $row_channel_y0 $east_end $row_channel_y1] 0
 cut_rows_around $block [list $west_end $slice_y0(1) $east_start $slice_y1(0)] 0
 
 # pins
@@ -443,7 +442,7 @@ proc row_intervals {block rows} {
     return $taken
 }
 
-proc buffer_pins {block slice edge kind master rows} {
+proc buffer_pins {block slice edge kind master rows skip} {
     set db [ord::get_db]
     set buffer_master [$db findMaster $master]
     set width [$buffer_master getWidth]
@@ -456,6 +455,9 @@ proc buffer_pins {block slice edge kind master rows} {
             continue
         }
         if {($kind eq "output" && ![$iterm isOutputSignal]) || ($kind eq "input" && ![$iterm isInputSignal])} {
+            continue
+        }
+        if {$skip ne "" && [regexp $skip [[$iterm getMTerm] getName]]} {
             continue
         }
         set box [$iterm getBBox]
@@ -538,16 +540,18 @@ proc rows_beside {block x0 x1 y_edge direction count} {
 # row channel beside the pin; the spine inputs of an upper slice, the return
 # bus above all, get theirs in the strip below the lower slice, so that each
 # branch climbs straight over the lower slice on M7 and the shared nets stay
-# in the strip instead of running along the row channel
+# in the strip instead of running along the row channel. The scan inputs of
+# an upper slice come along the row channel from the west edge and keep no
+# buffer in the strip.
 set pin_buffers 0
-foreach {port edge kind beside direction} {0 south output 0 -1 3 south output 3 -1 1 north output 1 1 2 north output 2 1
-        0 south input 1 -1 3 south input 2 -1} {
+foreach {port edge kind beside direction skip} {0 south output 0 -1 {} 3 south output 3 -1 {} 1 north output 1 1 {}
+        2 north output 2 1 {} 0 south input 1 -1 {^scan_in} 3 south input 2 -1 {^scan_in}} {
     set slice_inst [dict get $slices $port]
     set slice_box [$slice_inst getBBox]
     set beside_box [[dict get $slices $beside] getBBox]
     set edge_y [expr {$direction < 0 ? [$beside_box yMin] : [$beside_box yMax]}]
     set rows [rows_beside $block [$slice_box xMin] [$slice_box xMax] $edge_y $direction $pin_buffer_rows]
-    incr pin_buffers [buffer_pins $block $slice_inst $edge $kind $pin_buffer $rows]
+    incr pin_buffers [buffer_pins $block $slice_inst $edge $kind $pin_buffer $rows $skip]
 }
 puts "buffers at slice pins: $pin_buffers"
 
@@ -558,13 +562,7 @@ puts "buffers at slice pins: $pin_buffers"
 set blockages 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
-    set in_band 0
-    foreach band [list [list $slice_y1(1) $row_channel_y0] [list $row_channel_y1 $slice_y0(0)]] {
-        if {[$row_box yMin] >= [lindex $band 0] && [$row_box yMax] <= [lindex $band 1]} {
-            set in_band 1
-        }
-    }
-    if {!$in_band} {
+    if {[$row_box yMin] < $slice_y1(1) || [$row_box yMax] > $slice_y0(0)} {
         continue
     }
     set taken [lsort -integer -index 0 [dict get [row_intervals $block [list $row]] [$row getName]]]
@@ -577,7 +575,30 @@ foreach row [$block getRows] {
         set x [expr {max($x, [lindex $interval 1])}]
     }
 }
-puts "blockages beside the pin buffers: $blockages"
+puts "soft blockages in the row channel: $blockages"
+
+# column registers
+# Each column's pair stage and return bus register stand in the strip under
+# it. The slices leave the top 200 ps from their burst pins and 300 ps to
+# their return pins, while the hub's side of both registers has the whole
+# cycle; placed freely, both were drawn 100 to 150 um towards the hub.
+set strip_top [expr {min($slice_y0(1), $slice_y0(2))}]
+set core_edge [expr {int($m * $dbu)}]
+foreach {column x0 x1 modules} [list west $core_edge $west_end {u_pair_west u_return_west} \
+        east $east_start $east_end {u_pair_east u_return_east}] {
+    set region [odb::dbRegion_create $block ${column}_column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $core_edge $x1 $strip_top
+    set group [odb::dbGroup_create $region ${column}_column]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $modules [lindex [split [$inst getName] .] 0]] >= 0} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "column registers under the $column column: $members cells"
+}
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -18,6 +18,24 @@ set dbu [$block getDbUnitsPerMicron]
 # strip, the hub, the corridor and the north margin
 global_placement -density $place_density -random_seed $place_seed
 
+# The column registers keep the places that their regions gave them, and the
+# regions go: the legalizer treats a region as a fence and moved the repairs'
+# buffers, which join no group, up to 260 um out of it.
+detailed_placement
+set column_registers 0
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
+            incr column_registers
+        }
+    }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+puts "column registers held in place: $column_registers"
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

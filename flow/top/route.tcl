@@ -69,6 +69,8 @@ if {$first_setup < 0 || $first_hold < 0} {
     }
     estimate_parasitics -global_routing
 }
+write_db $build_dir/5_global.odb
+
 set route_file [open $build_dir/reports/route.global.rpt w]
 puts $route_file $route_report
 close $route_file

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# each flop of the top becomes its scan twin under the same name; the slices
-# bring their own chains
+# each flop of the top becomes its scan twin under the same name and in the
+# same placement group; the slices bring their own chains
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
         }
     }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $inst_name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
