@@ -120,9 +120,16 @@ set max_fanout 24
 set setup_margin 100
 
 # clock tree
-# the macro's clock pin is clocked this much before the hub registers that
+# the macro's clock pin is clocked 30 to 60 ps before the hub registers that
 # face it, within the 80 ps window, for hold at its inputs
-set macro_clock_lead 45.0
+# The leads that such chains gave on one clock tree lay on a line, the fast
+# lead about 0.55 times the slow one, so both are in the window only for a
+# slow lead of about 53 to 60 ps; the chains step through that range.
+set macro_branch_chains {}
+foreach delays {{BUFx2_L BUFx2_L} {BUFx2_L HB1xp67_L} {HB1xp67_L HB1xp67_L} {BUFx2_L BUFx2_R} {BUFx2_R BUFx2_L}
+        {HB1xp67_R BUFx2_L} {HB1xp67_L BUFx2_SL} {BUFx2_R BUFx2_SL} {HB1xp67_R} {BUFx2_R} {HB2xp67_R}} {
+    lappend macro_branch_chains [concat BUFx4_ASAP7_75t_R [lmap master $delays {regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}}]]
+}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -328,17 +328,108 @@ set facing_clock_pins [lsort -unique $facing_clock_pins]
 puts "hub registers facing the macro: [llength $facing_clock_pins]"
 
 # the macro's clock pin, the lead before the facing registers
-# The lead is aimed at 52 ps at the slow corner, so that it stays within 30
-# to 60 ps at the fast corner too, where the tree's delays are about 0.6
-# times as long. Feeds within 80 um of the pin all came too late (a lead of
-# 7 ps), so the feed may lie anywhere.
-set macro_clock_lead 52.0
-set macro_clock_tolerance 6.0
-set macro_clock_reach ""
+# A lead made of cells is about 0.55 times as long at the fast corner as at the
+# slow one, so a lead within 30 to 60 ps at both corners needs 55 to 60 ps at
+# the slow one and a branch that scales as the facing registers' own clock
+# does: a clock gate of threshold R and leaf buffers. A feed from anywhere in
+# the tree gave a branch of mostly wire, which scaled 0.66 times and left a
+# lead of 12 ps at the fast corner. The branch is therefore fed from the
+# clock input of the facing registers' busiest clock gate, beside the macro,
+# and delay buffers of threshold R make up the lead, each measured at both
+# corners.
+proc facing_gate_feed {facing_pins} {
+    set block [ord::get_db_block]
+    set counts [dict create]
+    foreach pin $facing_pins {
+        set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+        for {set hop 0} {$hop < 20} {incr hop} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne ""} {
+            dict incr counts [$driver getName]
+        }
+    }
+    set busiest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    return [[[$block findInst $busiest] findITerm CLK] getNet]
+}
+
+proc macro_leads {pin facing_pins slow_shift} {
+    detailed_placement
+    estimate_parasitics -placement
+    set leads {}
+    foreach corner {slow fast} {
+        set lead [expr {[mean_arrival $facing_pins $corner] - [arrival_at $pin $corner]}]
+        if {$corner eq "slow"} {
+            set lead [expr {$lead + $slow_shift}]
+        }
+        lappend leads $lead
+    }
+    return $leads
+}
+
+# the least distance of the two leads from the window's edges
+proc lead_margin {leads} {
+    set margin 1000.0
+    foreach lead $leads {
+        set margin [expr {min($margin, $lead - $::macro_lead_window_min, $::macro_lead_window_max - $lead)}]
+    }
+    return $margin
+}
+
+# A chain is the branch buffer's master and those of the delay buffers ahead
+# of it. Each chain of the list is measured until one keeps both leads 5 ps
+# inside the window, and the best by margin is kept; one delay buffer moves
+# the lead by about 22 ps at the slow corner, so the chains mix sizes.
+proc build_macro_chain {name iterm location feed chain} {
+    global block dbu
+    lassign $location x y
+    remove_branch $name $iterm
+    set branch_net [clock_leaf $name $feed [lindex $chain 0] $location]
+    $iterm connect $branch_net
+    foreach master [lrange $chain 1 end] {
+        insert_buffer -buffer_cell $master -load_pins [get_pins ${name}_buffer/A] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${name}_delay -net_name ${name}_delay_net
+        [[[$block findInst ${name}_buffer] findITerm A] getNet] setSigType CLOCK
+    }
+}
+
+proc macro_branch {name iterm location feed facing_pins slow_shift} {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set best ""
+    foreach chain $::macro_branch_chains {
+        build_macro_chain $name $iterm $location $feed $chain
+        set leads [macro_leads $pin $facing_pins $slow_shift]
+        set margin [lead_margin $leads]
+        puts [format "%s from %s through {%s}: lead %.1f ps slow, %.1f ps fast" $pin [$feed getName] $chain {*}$leads]
+        if {$best eq "" || $margin > [lindex $best 0]} {
+            set best [list $margin $chain $leads]
+        }
+        if {$margin >= 5.0} {
+            break
+        }
+    }
+    if {[lindex $best 1] ne $chain} {
+        build_macro_chain $name $iterm $location $feed [lindex $best 1]
+        macro_leads $pin $facing_pins $slow_shift
+    }
+    puts [format "%s: chain {%s}, lead %.1f ps slow, %.1f ps fast" $pin [lindex $best 1] {*}[lindex $best 2]]
+    return [lindex $best 2]
+}
+
 lassign [$macro_clock getAvgXY] found macro_x macro_y
 set macro_location [list [expr {round($macro_x)}] [expr {round($macro_y + ($macro_halo + 0.5) * $dbu)}]]
-clock_branch macro_clock $macro_clock $macro_location [expr {[mean_arrival $facing_clock_pins slow] - $macro_clock_lead}] \
-    $macro_clock_tolerance $macro_clock_reach
+set macro_feed [facing_gate_feed $facing_clock_pins]
+macro_branch macro_clock $macro_clock $macro_location $macro_feed $facing_clock_pins 0.0
 
 # The clock wires come out longer on the global routes than the estimate
 # takes them, the registers' more than the branches'. Each branch is chosen
@@ -357,8 +448,8 @@ foreach inst $slices {
     clock_branch [$inst getName]_clock $iterm $location [expr {$register_arrival - $slice_insertion \
         + [dict get $shifts registers] - [dict get $shifts [$inst getName]]}]
 }
-clock_branch macro_clock $macro_clock $macro_location [expr {[mean_arrival $facing_clock_pins slow] - $macro_clock_lead \
-    + [dict get $shifts facing] - [dict get $shifts macro]}] $macro_clock_tolerance $macro_clock_reach
+macro_branch macro_clock $macro_clock $macro_location $macro_feed $facing_clock_pins \
+    [expr {[dict get $shifts facing] - [dict get $shifts macro]}]
 
 global_connect
 detailed_placement
