@@ -80,7 +80,7 @@ so that one stalled return link does not block the others. The return buffer of 
 64 bursts of 512 bits. Read data are captured at the macro pins and written to the entry that was reserved for them.
 When the captured burst is the oldest of its slice and that slice holds a return credit, the capture register feeds
 the return bus directly. One 512-bit return bus with a valid for each slice runs back along the spine, with one
-pipeline register in the spine.
+pipeline register under each column, so that each register drives only the two slices above it.
 
 A read holds its entry from grant to the end of its drain, about 8 cycles plus the macro's read latency. With a read
 latency of 32 cycles one slice can stream reads at one burst per cycle within its share of 48, and a slice whose
@@ -178,6 +178,17 @@ This gives a box of 576.720 x 288.360 um with the notch from (346.032, 144.180) 
 11.88, 11.664 and 11.88 um, a corridor of 12.64 um and a north margin of 20.25 um. The die is the L itself (a
 polygon of six vertices), and the core is the same L inset by 1.08 um. The outline joins the limits at RTL freeze.
 
+=========  ================================================================================  ===============
+Outline    Vertices (um), counter-clockwise from the south-west corner                       Area
+=========  ================================================================================  ===============
+die        (0, 0), (576.720, 0), (576.720, 144.180), (346.032, 144.180), (346.032, 288.360),  133,042.4 um2
+           (0, 288.360)
+core       (1.080, 1.080), (575.640, 1.080), (575.640, 143.100), (344.952, 143.100),          131,178.5 um2
+           (344.952, 287.280), (1.080, 287.280)
+=========  ================================================================================  ===============
+
+The bounding box of the die is 576.720 x 288.360 um (166,303.0 um2), and the notch takes 230.688 x 144.180 um of it.
+
 Links. ``u_slice0`` connects straight up through the north margin. ``u_slice1`` and ``u_slice2`` are reached on M7
 over the slice above them, the only layer that the top can use over a partition. Each slice's link pins lie on its
 north edge within its east 70% in R0 (its west 70% when mirrored), which gives about 1,600 M7 tracks for 842 wires,
@@ -196,7 +207,9 @@ the column.
 Spine. The buses of the upper slices cross the row channel on M7 and run over the lower slices to the spine strip.
 Each slice carries about 1,120 spine wires. The busiest part of the strip, under the east column, carries both pair
 streams and the return bus, about 1,750 wires on M2, M4 and M6 at about 27 usable tracks per um, so the strip is
-65 um high.
+65 um high. Each column's pair stage and return bus register stand in the strip under that column, because the
+slices leave the top 200 ps from their burst pins and 300 ps to their return pins, while the hub's side of both
+registers has the whole cycle.
 
 Hub. The area between the macro's north edge and the notch holds the arbiter, the skid FIFO, the capture registers
 and the eight return-buffer memories, next to the macro's pins. ``hbm_mc_phy`` (130 um along the south edge, 45 um

@@ -113,6 +113,9 @@ set scan_enable_fanout 8
 set scan_chains {clk {16 17 18} ring_clk {19}}
 
 # placement
+# the column registers take the top of the strip under their column, the
+# ring node the rest of the strip below the west column
+set column_band 30.0
 set long_net_layers M6-M7
 set place_seed 1
 set place_density 0.45
@@ -158,6 +161,9 @@ set route_setup_margin 0
 # extracted wires
 set route_setup_limit 150
 set route_threads 8
+# the router stops after this many iterations, with what violations are left,
+# so that a route that does not close still ends with a database to judge
+set route_end_iteration 24
 set route_seed 1
 # plain fillers of each threshold flavour; decap cells carry M1 shapes that
 # can break spacing to wires once the nets are routed

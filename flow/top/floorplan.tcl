@@ -577,19 +577,27 @@ foreach row [$block getRows] {
 }
 puts "soft blockages in the row channel: $blockages"
 
-# column registers
+# column registers and ring node
 # Each column's pair stage and return bus register stand in the strip under
 # it. The slices leave the top 200 ps from their burst pins and 300 ps to
 # their return pins, while the hub's side of both registers has the whole
-# cycle; placed freely, both were drawn 100 to 150 um towards the hub.
+# cycle; placed freely, both were drawn 100 to 150 um towards the hub. The
+# ring node stands in the strip below the west column, between its input
+# ports and the arbiter: placed freely, 735 of its registers went to the
+# north margin and 226 to the corridor, and the clock tree climbed over the
+# slices on M7 to reach them. The rest of the strip stays free for the hub's
+# logic that faces the slices, since the placer keeps other cells out of a
+# region.
 set strip_top [expr {min($slice_y0(1), $slice_y0(2))}]
 set core_edge [expr {int($m * $dbu)}]
-foreach {column x0 x1 modules} [list west $core_edge $west_end {u_pair_west u_return_west} \
-        east $east_start $east_end {u_pair_east u_return_east}] {
-    set region [odb::dbRegion_create $block ${column}_column]
+set band_bottom [expr {$strip_top - int($column_band * $dbu)}]
+foreach {area x0 y0 x1 y1 modules} [list west $core_edge $band_bottom $west_end $strip_top {u_pair_west u_return_west} \
+        east $east_start $band_bottom $east_end $strip_top {u_pair_east u_return_east} \
+        ring $core_edge $core_edge $west_end $band_bottom {u_ring}] {
+    set region [odb::dbRegion_create $block ${area}_region]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $core_edge $x1 $strip_top
-    set group [odb::dbGroup_create $region ${column}_column]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${area}_region]
     set members 0
     foreach inst [$block getInsts] {
         if {[lsearch -exact $modules [lindex [split [$inst getName] .] 0]] >= 0} {
@@ -597,7 +605,7 @@ foreach {column x0 x1 modules} [list west $core_edge $west_end {u_pair_west u_re
             incr members
         }
     }
-    puts "column registers under the $column column: $members cells"
+    puts "$area region: $members cells"
 }
 
 # power grid

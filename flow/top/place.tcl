@@ -18,23 +18,23 @@ set dbu [$block getDbUnitsPerMicron]
 # strip, the hub, the corridor and the north margin
 global_placement -density $place_density -random_seed $place_seed
 
-# The column registers keep the places that their regions gave them, and the
-# regions go: the legalizer treats a region as a fence and moved the repairs'
+# The registers of the column and ring regions keep the places that the
+# regions gave them, and the regions go: the legalizer treats a region as a fence and moved the repairs'
 # buffers, which join no group, up to 260 um out of it.
 detailed_placement
-set column_registers 0
+set region_registers 0
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             $inst setPlacementStatus FIRM
-            incr column_registers
+            incr region_registers
         }
     }
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
-puts "column registers held in place: $column_registers"
+puts "registers held in place: $region_registers"
 
 proc center {inst} {
     set box [$inst getBBox]

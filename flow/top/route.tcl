@@ -91,7 +91,8 @@ if {[worst_slack -max] < -$route_setup_limit} {
 # detailed route; the technology LEF gives no antenna rules, so none are
 # repaired
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/route.drc.rpt -or_seed $route_seed -verbose 1
+detailed_route -output_drc $build_dir/reports/route.drc.rpt -or_seed $route_seed -verbose 1 \
+    -droute_end_iter $route_end_iteration
 set_thread_count $threads
 
 # fill, supplies
