@@ -74,6 +74,7 @@ set tie_separation 5
 set pin_buffer BUFx8_ASAP7_75t_R
 set clock_ports {clk ring_clk}
 set pin_buffer_rows 4
+set repeater_rows 10
 set signal_layers M2-M7
 set clock_layers M6-M7
 

@@ -555,11 +555,16 @@ foreach {port edge kind beside direction skip} {0 south output 0 -1 {} 3 south o
 }
 puts "buffers at slice pins: $pin_buffers"
 
-# every site of the channel rows that the buffers and taps leave free gets a
-# soft blockage, which keeps the placer's logic out and lets the repairs put
-# repeaters there; with hard blockages the repeaters of wires along or across
-# the channel went to the strip or the north margin, up to 300 um round
+# Every site of the channel rows that the buffers and taps leave free is
+# blocked. The ten rows next to each slice edge get soft blockages, which keep
+# the placer's logic out and let the repairs put repeaters there; with hard
+# blockages only, the repeaters of wires along or across the channel went to
+# the strip or the north margin, up to 300 um round. The rows between them
+# get hard ones: with repeaters across the whole channel, the global routes
+# missed by 159 ps against 16 ps, and the detailed router left 12,953
+# violations after five iterations.
 set blockages 0
+set repeater_band [expr {int(($slice_halo + $repeater_rows * $row_height) * $dbu)}]
 foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box yMin] < $slice_y1(1) || [$row_box yMax] > $slice_y0(0)} {
@@ -567,9 +572,15 @@ foreach row [$block getRows] {
     }
     set taken [lsort -integer -index 0 [dict get [row_intervals $block [list $row]] [$row getName]]]
     set x [$row_box xMin]
+    set near_edge [expr {[$row_box yMin] < $slice_y1(1) + $repeater_band || [$row_box yMax] > $slice_y0(0) - $repeater_band}]
     foreach interval [concat $taken [list [list [$row_box xMax] [$row_box xMax]]]] {
         if {[lindex $interval 0] > $x} {
-            create_blockage -soft -region [list [microns $x] [microns [$row_box yMin]] [microns [lindex $interval 0]] [microns [$row_box yMax]]]
+            set region [list [microns $x] [microns [$row_box yMin]] [microns [lindex $interval 0]] [microns [$row_box yMax]]]
+            if {$near_edge} {
+                create_blockage -soft -region $region
+            } else {
+                create_blockage -region $region
+            }
             incr blockages
         }
         set x [expr {max($x, [lindex $interval 1])}]
