@@ -220,7 +220,10 @@ Clock tree. ``clk`` enters on the west edge and runs in a trunk along the strip 
 clock pin. The macro's clock pin is clocked 30 to 60 ps before the hub registers that face it, inside the 80 ps
 window, which gives hold at its inputs (30 ps plus 8 ps of uncertainty against about 33 ps of clock-to-output at the
 fast corner) at the cost of setup, which has 700 ps to spare. Insertion delay to every register, inside the slices
-too, is at most 600 ps.
+too, is at most 600 ps. A lead made of cells is about 0.55 times as long at the fast corner as at the slow one, so
+the window holds at both corners only for a slow lead of about 53 to 60 ps. The macro's branch is therefore fed
+beside the macro from the clock input of the facing registers' clock gate, and a short chain of delay buffers is
+chosen by measuring the lead at both corners.
 
 Power. The slices are routed on M1 to M6 and their grid ends in M6 straps, with M5 and M6 straps over their memories.
 The top is routed to M7 and has an M8 and M9 mesh, fed from bump sites on M9 whose pitch is an assumption stated in
@@ -246,3 +249,11 @@ read return, uncontended                 macro output, capture, return bus regis
                                          bypass, 8 at most
 Vt                                       SLVT at most 35% of cells at each level
 =======================================  ============================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50fd5dd, the RTL of the first full pass of both levels: the slice's RTL as signed off,
+and the top's with one return bus register under each column. From then on an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that reason. The outline of the floorplan above
+(die and core) belongs to the frozen design.
