@@ -34,7 +34,10 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_b
 
 # one round of repair on the routed database, where anything is left
 # Cells that stand are locked through legalization, so only new and resized
-# cells move, and only the nets whose pins changed are routed again.
+# cells move, and only the nets whose pins changed are routed again. Only
+# timing is repaired: repair_design here buffered 8,995 nets, mostly long
+# wires, and the route then began again from 164,697 violations; the limits
+# that stay are those of wires over the slices, where no buffer can stand.
 set eco_round [expr {$setup_before < 0 || $hold_before < 0 || $limits_before > 0}]
 if {$eco_round} {
     set places [dict create]
@@ -43,7 +46,6 @@ if {$eco_round} {
     }
     remove_fillers
     global_route -start_incremental
-    repair_design
     repair_timing -setup -setup_margin 0
     unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $hold_margin
