@@ -51,5 +51,8 @@ for fault in faults:
 if faults:
     sys.exit(1)
 
-final.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"wrote {gds_file}: {sum(1 for _ in final.each_cell())} cells")

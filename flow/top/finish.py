@@ -52,6 +52,42 @@ for path in block_gds.split():
         instance.child_inst().cell_index = layout.cell(tops[0]).cell_index()
     abstract.delete()
 
+# Each block instance must cover the box that the DEF gives it. KLayout places
+# a mirrored (FN) instance of a foreign block with its origin at the DEF point,
+# one block width west of its box, so every instance is moved onto its box.
+placements = {}
+with open(def_file) as def_text:
+    for line in def_text:
+        fields = line.split()
+        if len(fields) > 2 and fields[0] == "-" and fields[2] in blocks:
+            match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if not match:
+                sys.exit(f"no placement for block instance {fields[1]} in {def_file}")
+            placements[(int(match.group(1)), int(match.group(2)))] = (fields[1], match.group(3))
+def_units = 1000
+with open(def_file) as def_text:
+    for line in def_text:
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            def_units = int(match.group(1))
+            break
+top_cell = layout.cell(design)
+placed = set()
+for instance in list(top_cell.each_inst()):
+    name = instance.cell.name
+    if name not in blocks:
+        continue
+    origin = instance.dcplx_trans.disp
+    key = (round(origin.x * def_units), round(origin.y * def_units))
+    if key not in placements:
+        sys.exit(f"block {name} at {origin.x:.3f}, {origin.y:.3f} um matches no DEF placement")
+    box = instance.dbbox()
+    instance.transform(pya.DCplxTrans(origin.x - box.left, origin.y - box.bottom))
+    placed.add(placements[key][0])
+missing = {placement[0] for placement in placements.values()} - placed
+if missing:
+    sys.exit(f"block instances of the DEF not found in the layout: {sorted(missing)}")
+
 final = pya.Layout()
 final.dbu = layout.dbu
 top = final.create_cell(design)
@@ -74,5 +110,8 @@ for fault in faults:
 if faults:
     sys.exit(1)
 
-final.write(gds_file)
+# no time stamps, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"wrote {gds_file}: {sum(1 for _ in final.each_cell())} cells, blocks from {', '.join(blocks.values())}")
