@@ -98,6 +98,17 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 6,211
      - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 6
+     - 50fd5dd
+     - 51ea505
+     - SIGNOFF PASS
+     - +24.2 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - pass
+     - 6,211
+     - ``slice_signoff.rst``
    * - emory_amc
      - d3c164e
      - 3a3b6e5
@@ -130,4 +141,37 @@ figures of the last whole sign-off run that was recorded.
      - 2
      - not run
      - 8,623
+     - ``top_signoff.rst``
+   * - emory_amc
+     - 50fd5dd
+     - 5d341d3
+     - clock tree, global route
+     - -72.1 ps placed, -177.0 ps routed globally
+     - -0.39 ns placed
+     - +10.7 ps
+     - 2
+     - not run
+     - 10,045
+     - ``top_signoff.rst``
+   * - emory_amc
+     - 50fd5dd
+     - 5f538ff (scratch)
+     - detailed route, stopped
+     - +111.1 ps placed, -42.4 ps routed globally
+     - 
+     - +6.1 ps
+     - 0
+     - 12,953 router markers after 5 passes
+     - 10,017
+     - ``top_signoff.rst``
+   * - emory_amc
+     - 50fd5dd
+     - 9e32adb, ECO d08ed23
+     - routed, ECO, GDS
+     - -16.8 ps routed, -3.3 ps after the ECO round
+     - -3.3 ps
+     - +12.0 ps
+     - 0
+     - 1,475 router markers
+     - 10,947
      - ``top_signoff.rst``

@@ -2,7 +2,8 @@ Four-state start-up and scan shift simulations
 ==============================================
 
 Both checks run in the simulator from a start in which every register and memory bit is unknown. The RTL is that
-of commit 5baa33a (``WORDS_PER_PASS`` 8).
+of commit 5baa33a (``WORDS_PER_PASS`` 8) except where a row names another. The four-state run passed again on the
+frozen RTL of commit 50fd5dd with the same lines.
 
 Four-state start-up
 -------------------
@@ -59,6 +60,11 @@ with ``FLOW_OUT=...``)                                                 18 and 19
 top, the same with one SI of chain     fail, exit 2 from make          chain 19 unknown for 677 shifts, then 317
 19 rewired past its stage                                              of 600 bits matched
 (``SCAN_TOP_NETLIST=...``)
+top, routed and repaired netlist       pass, exit 0, about 7 s         chains 0 to 15 as in the slices; chains 16
+(``final.v`` of flow 9e32adb, RTL                                      to 19 of 3912, 3912, 3911 and 679 flops,
+50fd5dd) with the routed slice                                         18 and 19 inverted; 600 of 600 bits on
+                                                                       every chain; macro pins right in all 9,025
+                                                                       checks
 top, before its placement existed      fail, not run                   ``build/flow/emory_amc/4_place.v does not
                                                                        exist: the emory_amc flow has not reached
                                                                        placement``

@@ -121,10 +121,25 @@ with ``--record``, passed every check::
 
 Its figures equal those of run 4 in ``runs/signoff.csv``.
 
+Runs 6 and 7
+------------
+
+Run 6 repeated the whole run on the frozen RTL of commit 50fd5dd, whose slice files differ from run 5's only in
+comments, and passed with run 5's figures. Streaming the top again rewrote the slice's GDS with a new time stamp,
+so the sign-off command no longer took run 6 as the run of the top's slice GDS. The stream now writes no time
+stamps (commit a5994ea), and run 7 ran on that GDS with ``-j 10``::
+
+    PASS  lvs          7 of 7 items passed, 466 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS amc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures again equal run 4's: setup +24.2 ps, hold +8.0 ps, static IR drop 0.348%, 49.86 mW.
+
 What was not checked
 --------------------
 
 The memories have a typical timing view only, so every path through them and their power are estimates. Flat
-timing of the slice inside the top was not run, because the top is not routed. The DRC deck ran on 36 of the die's
-170 windows, as the sign-off command samples a die of this size. The slice's bench is the top's, so the run used
-the RTL of commit bea0b59, before the arbiter's rule of DR-23, which changes only the top's RTL.
+timing of the slice inside the top is recorded with the top's sign-off run. The DRC deck ran on 36 of the die's
+170 windows, as the sign-off command samples a die of this size. The slice's bench is the top's, so runs 1 to 5
+used the RTL of commit bea0b59, before the arbiter's rule of DR-23, which changes only the top's RTL, and runs 6
+and 7 the frozen RTL.

@@ -1,21 +1,79 @@
 Top back end
 ============
 
-The top was taken from placement through the clock tree to global and detailed routing with the flow of
-``flow/top`` (``make place-top``, ``cts-top``, ``route-top``) on the slice's routed views (LEF and Liberty at SS and
-FF from ``make views-slice``). Timing is at the slow corner for setup and at both corners for hold, with the 5%
-derates and the uncertainties of the constraints. Figures that rest on the memories' typical-only model are
-estimates. The flow did not reach a routed top within its own rule that detailed routing starts only within
-150 ps of setup on the global routes and without overflow, so no sign-off run of the top was made.
+The top was taken from synthesis to GDS with the flow of ``flow/top`` (``make final-top``) on the slice's routed
+views (LEF and Liberty at SS, TT and FF from ``make views-slice``). Timing is at the slow corner for setup and at
+both corners for hold, with the 5% derates and the uncertainties of the constraints. Figures that rest on the
+memories' typical-only model are estimates. The first pass (RTL 5baa33a, flows up to e2bc615) did not reach a
+routed top; the second pass (RTL 50fd5dd, flow 9e32adb and its ECO stage of d08ed23) did, and its sign-off run is
+recorded in ``top_signoff_run1.rst``.
 
 .. image:: emory_amc.png
    :width: 100%
 
-The picture is the placed top of commit e2bc615: the four slices in the west leg, the macro under the notch with
-the eight return-buffer memories above it, and the top's cells in the strip, the hub and the corridor.
+The picture is the routed top of flow 9e32adb: the four slices in the west leg with the M7 wires that cross them,
+the macro under the notch with the eight return-buffer memories above it, and the top's cells in the strip and the
+hub.
 
-Runs
-----
+Second pass
+-----------
+
+Each row is one run of the stages named on the RTL of commit 50fd5dd (29,966 cells synthesized). Runs marked
+scratch ran the committed scripts of the commit named, with the change named, outside ``make``.
+
+=========================  ==========================  ================  ========  ========  ===========  =======
+Flow                       Stage                       WNS               Hold      Overflow  Violations   Buffers
+=========================  ==========================  ================  ========  ========  ===========  =======
+5d341d3                    placed                      -72.1 ps          +42.8 ps                         31,345
+5d341d3                    clock tree                  -86.1 ps          +6.5 ps
+5d341d3                    global route, repaired      -177.0 ps         +10.7 ps  2
+5f538ff, scratch           placed                      +111.1 ps         +35.4 ps                         32,346
+5f538ff, scratch           global route, repaired      -42.4 ps          +6.1 ps   0
+5f538ff, scratch           detailed route, 5 passes                                          12,953
+margin blocked, scratch    placed                      -228.4 ps         +46.9 ps                         35,000
+ring in strip, scratch     global route, repaired      -125.1 ps         +10.2 ps  118
+M7 cut over slices         global route, repaired      -30.1 ps          +8.8 ps   881
+60c1f62                    global route, repaired      -159.1 ps         +0.8 ps   0
+9e32adb                    placed                      +120.9 ps         +50.9 ps                         31,858
+9e32adb                    global route, repaired      -15.6 ps          +9.0 ps   0
+9e32adb                    routed, extracted           -16.8 ps          +8.9 ps             1,639        32,448
+d08ed23                    ECO round, extracted        -3.3 ps           +12.0 ps            1,475        32,431
+=========================  ==========================  ================  ========  ========  ===========  =======
+
+The first run split the return bus register into one under each column (commit 50fd5dd), moved the upper
+slices' scan inputs beside the row channel, and kept the delay cells for hold repair alone. The global routes of
+the first pass had shown the one shared spine register reaching slices 0 and 1 up to 360 ps late, and setup repair
+had strung delay cells as repeaters along the corridor at 40 to 70 ps a cell. That run still missed by 177 ps,
+from three causes found in its paths and its picture. The placer had drawn both column registers 100 to 150 um
+towards the hub, since their hub side has a whole cycle and their slice side 200 to 300 ps; they now stand in
+regions under their columns. The upper slices' scan inputs still had fixed buffers in the strip, so their wires
+went down over the lower slice and up again. And with the row channel's middle rows cut and its pin rows blocked,
+the repeaters of wires across it were legalized into the strip or the north margin, 100 to 300 um round.
+
+With rows in the whole channel under soft blockages, placement met timing by 111 ps and the global routes missed
+by 42 ps, but the router stalled at about 13,000 violations after five passes, most of them shorts of long M7
+wires over the lower slices, and the ring node's 735 registers had gone to the north margin, where the clock
+tree reached them over the slices. Blocking the margin and corridor for the placer left the link repeaters
+without a place (-228 ps). Holding back a quarter of M7 over the slices in the global routes gave overflow at
+the slice edges and no gain. The ring node now stands in a region in the strip under the west column, and only
+the ten rows beside each slice edge in the row channel take repeaters; the rows between them are blocked. With
+that the global routes missed by 15.6 ps with no overflow, and the router went from 38,615 violations to 922
+after nine passes and ended at 1,639 when the count stopped falling.
+
+The ECO stage repairs timing alone. Its first version also ran repair_design, which buffered 8,995 nets on the
+routed top, mostly long wires over the slices where no buffer can stand, and the router then began again from
+164,697 violations; it was stopped. Of the 1,475 violations left after the ECO round, the router counts 554
+between the slice 3 return-link ports and the notch, which it takes as an obstruction, and the rest are shorts,
+end-of-line and spacing faults in the strip and the row channel.
+
+The macro's clock branch is now fed beside the macro from the facing registers' clock gate input through a
+chain of delay buffers chosen at both corners (commit c3b6025). On one tree the leads of eleven chains lay on a
+line with the fast lead about 0.55 times the slow one, so both corners are in the 30 to 60 ps window only for a
+slow lead of about 53 to 60 ps; the best chain gave 55.1 and 32.9 ps, where a far feed had given 54.0 and 11.5 ps.
+
+First pass
+----------
+
 
 Each row is one run of the stages named, with the flow of the commit given. Buffers count every ``BUF`` cell,
 the clock tree's included. A slew repair after setup repair at the end of placement (ed9817f) had inserted 181
@@ -43,7 +101,7 @@ e2bc615  global route, repaired      -147.6 ps            +9.3 ps   2
 No run reached detailed routing in the flow, so no DRC count exists. The area is the standard cells' with taps.
 
 Placement
----------
+~~~~~~~~~
 
 Two faults of the earlier placement were causes, not noise. The scan outputs of slice 0's chains crossed the die to
 the east edge, about 600 um, and missed their half-period budget by 208 ps; they now leave on the west edge,
@@ -61,7 +119,7 @@ events of slice 0 and the request link of slice 1; they are now x8, after which 
 with no slew or load violation in its first run.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree builder's own tree for the whole clock, slices included, started from the middle of the die and reached
 the slices' clock pins about 600 ps after the port at the slow corner, and the registers of the top 603 to 886 ps,
@@ -89,7 +147,7 @@ scales 0.6 times), because the branch is fed from 100 to 200 um away; a feed wit
 up to 50 ps in one run (a lead of 162.5 ps on commit ed9817f). The window at both corners is therefore open.
 
 Global route
-------------
+~~~~~~~~~~~~
 
 Three findings changed the routing stage. repair_design on the global routes buffered 31,352 nets (37,335
 buffers) and left setup at -1.08 ns, so only timing is repaired there. A full route after that repair moved the
@@ -110,14 +168,3 @@ routing stage turned off, to see whether the router closes the strip. Its violat
 first pass to 34,417, 11,467, 10,012, 7,977 and 4,189 over the next five iterations, and the sixth stood at 3,669
 after 37 minutes in all, when it was stopped. That trial is not a result of the flow and gave no sign-off input.
 
-What remains
-------------
-
-- Timing on the global routes within 50 ps: the three path kinds above need the spine register and ring node
-  nearer the west column or a register in the link over slice 0, which are architecture and RTL changes, or a
-  placement that keeps their repeaters in the strip.
-- The macro's clock window at both corners, with the branches chosen after the tree step's repair.
-- Detailed routing, the ECO stage (``flow/top/eco.tcl``), the GDS (``flow/top/finish.py``, tried on the clocked
-  top: the slice's cells fill its abstract and the kit's cells keep one copy of each shape) and the whole
-  sign-off run. The crossings check passed 8 of 8 on the clocked top with the entries of
-  ``signoff/emory_amc.toml``.
