@@ -32,6 +32,14 @@ for cell in layout.each_cell():
 for path in cell_gds.split():
     layout.read(path)
 
+# The top's via cells take the design's name ahead of theirs: a block's GDS
+# holds via cells of the same names with other shapes (VIA_VIA45_1_2_58_58),
+# and the first of two cells of one name is kept, so the block would be drawn
+# with the top's vias.
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{design}_{cell.name}"
+
 # A hardened block's GDS holds its own copies of the kit's cells, which are
 # the same as those just read: the block's cell fills its empty abstract, and
 # a kit cell that is there already keeps its one copy of each shape.
