@@ -107,6 +107,9 @@ routing layers       signal and clock layers within M2 to M7, other     signal M
                      layer settings up to M9                            named M7
 ===================  =================================================  ==============================================
 
+The top of the frozen RTL (commit 50fd5dd), placed with the flow of commit 9e32adb, passed every item again in
+25 s, with the same outline, channels, macro place and pin sides; only the routing layers now read clock M6-M7.
+
 ``make floorplan-check-top-faults`` made 10 broken copies of that placement or of the top's settings (the die
 made a rectangle, a flop in the notch, ``u_slice2`` turned to R0, ``u_slice3`` moved 5 um east, the macro lifted
 by 20 um, ``req2_valid`` moved to the west end of the north edge, ``rsp3_valid`` moved to the north edge,
