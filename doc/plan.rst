@@ -181,8 +181,8 @@ polygon of six vertices), and the core is the same L inset by 1.08 um. The outli
 =========  ================================================================================  ===============
 Outline    Vertices (um), counter-clockwise from the south-west corner                       Area
 =========  ================================================================================  ===============
-die        (0, 0), (576.720, 0), (576.720, 144.180), (346.032, 144.180), (346.032, 288.360),  133,042.4 um2
-           (0, 288.360)
+die        (0, 0), (576.720, 0), (576.720, 144.180), (346.032, 144.180),                      133,042.4 um2
+           (346.032, 288.360), (0, 288.360)
 core       (1.080, 1.080), (575.640, 1.080), (575.640, 143.100), (344.952, 143.100),          131,178.5 um2
            (344.952, 287.280), (1.080, 287.280)
 =========  ================================================================================  ===============

@@ -175,3 +175,14 @@ figures of the last whole sign-off run that was recorded.
      - 1,475 router markers
      - 10,947
      - ``top_signoff.rst``
+   * - emory_amc, sign-off run 1
+     - 50fd5dd
+     - 9e32adb, ECO d08ed23
+     - sign-off, routing check not ended
+     - -14.9 ps at the ``req1_ready`` output, met inside
+     - -0.044 ns
+     - -19.1 ps (FF, slice view), +2.2 ps flat
+     - 0
+     - fail, 8 rules
+     - 10,947
+     - ``top_signoff_run1.rst``

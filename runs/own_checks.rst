@@ -59,21 +59,42 @@ typical corner (``TT``, 0.70 V), because the configuration names no other.
 Results
 -------
 
-The top's sign-off run has not yet written its outputs: its layout was being placed again when these checks were
-written, so ``build/signoff/emory_amc/`` did not exist. ``make own-checks`` on the sign-off outputs at commit
-2d7bd26 therefore fails every check that needs the top, each on its missing input.
+The checks ran on the outputs of the top's sign-off run 1 (routed top of flow 9e32adb with the ECO stage of
+d08ed23, ``runs/top_signoff_run1.rst``) and of the slice's run 7, each target as ``make TARGET``. The timing
+sessions read 213,799 leaf instances, 34,327 in each slice, and found 114 drivers without parasitics.
 
-==========================  =============================================================================
-Check                       Line (shortened)
-==========================  =============================================================================
-vt-mix                      ``PASS vt mix amc_slice: SLVT 1.4% of 34327 cells (SLVT 467, LVT 2280, RVT 31580)``
-vt-mix                      ``FAIL vt mix emory_amc: could not run: No such file ... emory_amc/layout/final.v``
-macro-ir                    ``FAIL macro ir supply: could not run: build/signoff/emory_amc/ir does not exist``
-clock-window-SS, FF         ``FAIL func SS inputs: could not run: missing input .../emory_amc/layout/final.v``
-flat-timing (4 sessions)    ``FAIL func SS inputs: could not run: missing input .../emory_amc/layout/final.v``
-==========================  =============================================================================
+=============================  ================================  ================================
+Item                           SS                                FF
+=============================  ================================  ================================
+macro clock lead               79.9 ps, FAIL (30 to 60)          42.5 ps
+macro clock window             macro 344.1 ps, registers 404.1   macro 221.5 ps, registers 247.8
+                               to 449.9 ps, 105.8 ps at most,    to 291.4 ps, 69.9 ps at most
+                               FAIL (80)
+insertion ``clk``              587.9 ps, 56,847 registers        380.6 ps
+insertion ``ring_clk``         207.6 ps, 679 registers           127.2 ps
+``func`` setup                 WNS -14.01 ps, TNS -35.70 ps,     WNS +217.09 ps
+                               FAIL
+``func`` hold                  WNS +13.37 ps                     WNS +2.16 ps
+``func`` macro inputs          setup +161.18 ps, hold            setup +469.96 ps, hold
+(605 of 605 pins timed)        +153.16 ps                        +52.32 ps
+``func`` macro outputs         setup +404.44 ps, hold            setup +553.84 ps, hold
+(514 of 514 pins timed)        +81.54 ps                         +144.24 ps
+``shift`` setup                WNS +4,557.60 ps                  WNS +5,301.04 ps
+``shift`` hold                 WNS +13.37 ps                     WNS +2.16 ps
+=============================  ================================  ================================
 
-The slice's figure comes from the slice's sign-off run on the routed slice of commit 51ea505.
+``vt-mix`` passed: SLVT is 1.4% of the slice's 34,327 cells and 8.5% of the top's 76,458 (6,504 SLVT, 7,688
+LVT, 62,266 RVT). ``macro-ir`` failed: the sign-off run's ``VDD`` solve (0.7 V) gives 237.74 mV, 33.96%, at
+``u_phy``'s ``VDD`` (at most 2.5%), and its ``VSS`` item could not run, because the run had not yet solved
+``VSS``.
+
+Flat, the only setup miss at SS is at the top's ports: the sign-off run names ``req1_ready`` (-14.9 ps from
+``u_slice1/req_ready``). Hold meets at FF flat (+2.16 ps) where the sign-off run, which times the slices by their
+views, finds slice 3's request inputs 19.1 ps short, so the slice's fast view is pessimistic there by at least
+21 ps. The macro's clock comes 79.9 ps ahead of the facing registers' mean at SS and 42.5 ps at FF; the tree step
+aimed at 55 to 60 ps at SS on estimated wires, corrected by the shift that its global routes showed, and the
+routed wires moved the branch less than that shift foretold. Removing one delay buffer from the branch, as an ECO
+on the routed top, would take about 20 ps off at SS and 10 ps at FF.
 
 Trial on a stand-in top
 -----------------------
