@@ -34,7 +34,8 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
    * - DR-4
      - serious
      - The spine strip under the east column carries about 1,750 wires; 40 um gives about 1,090 usable tracks.
-     - The strip is sized from its busiest section at about 27 usable tracks per um, about 65 um.
+     - The strip is sized from its busiest section. The first routed top, at 27 usable tracks per um (68 um), left
+       the detailed router's markers there, so the strip is now sized at 22 (about 80 um).
      - top global-route congestion map and overflow; floorplan check script
    * - DR-5
      - serious

@@ -173,29 +173,37 @@ die height H                         271 um
 so H is about 270 um, which keeps the 2:1 box (540 x 270 um, 116,640 um2 less the notch's 216 x 135 um).
 
 The floorplan script derives the outline again from the placed slice, 160.164 x 93.96 um at 48% utilization, and
-from the spine strip's wire count (1,748 wires at 27 usable tracks per um, 64.74 um, rounded up to rows as 68.31 um).
-This gives a box of 576.720 x 288.360 um with the notch from (346.032, 144.180) to the north-east corner, channels of
-11.88, 11.664 and 11.88 um, a corridor of 12.64 um and a north margin of 20.25 um. The die is the L itself (a
+from the spine strip's wire count (1,748 wires at 22 usable tracks per um, 79.45 um, rounded up to rows as 79.65 um).
+This gives a box of 599.400 x 299.700 um with the notch from (359.640, 149.850) to the north-east corner, channels of
+11.88, 11.664 and 11.88 um, a corridor of 26.24 um and a north margin of 20.25 um. The die is the L itself (a
 polygon of six vertices), and the core is the same L inset by 1.08 um. The outline joins the limits at RTL freeze.
 
 =========  ================================================================================  ===============
 Outline    Vertices (um), counter-clockwise from the south-west corner                       Area
 =========  ================================================================================  ===============
-die        (0, 0), (576.720, 0), (576.720, 144.180), (346.032, 144.180),                      133,042.4 um2
-           (346.032, 288.360), (0, 288.360)
-core       (1.080, 1.080), (575.640, 1.080), (575.640, 143.100), (344.952, 143.100),          131,178.5 um2
-           (344.952, 287.280), (1.080, 287.280)
+die        (0, 0), (599.400, 0), (599.400, 149.850), (359.640, 149.850),                      143,712.1 um2
+           (359.640, 299.700), (0, 299.700)
+core       (1.080, 1.080), (598.320, 1.080), (598.320, 148.770), (358.560, 148.770),          141,774.8 um2
+           (358.560, 298.620), (1.080, 298.620)
 =========  ================================================================================  ===============
 
-The bounding box of the die is 576.720 x 288.360 um (166,303.0 um2), and the notch takes 230.688 x 144.180 um of it.
+The bounding box of the die is 599.400 x 299.700 um (179,640.2 um2), and the notch takes 239.760 x 149.850 um of it.
+
+The first routed top used 27 usable tracks per um (a strip of 68.31 um in a die of 576.720 x 288.360 um). Its global
+route had no overflow, but the detailed router ended at 1,639 violations, most of them in the strip under the east
+column. Global routes of that layout with 30% of the tracks on M2 to M5 held back overflowed there by about 66
+tracks across the strip, against about 2,950 left, since the strip also carries the column registers' own wires
+between the slice pins and the registers. At 22 usable tracks per um the strip is 11.3 um higher and the detailed
+router closes it (see the top's sign-off record).
 
 Links. ``u_slice0`` connects straight up through the north margin. ``u_slice1`` and ``u_slice2`` are reached on M7
 over the slice above them, the only layer that the top can use over a partition. Each slice's link pins lie on its
 north edge within its east 70% in R0 (its west 70% when mirrored), which gives about 1,600 M7 tracks for 842 wires,
 less the top's M7 power shapes. Slice 3's 565 request-link wires enter on the north edge east of slice 2's pins, and
-only its 277 return-link wires enter from the notch's west edge, through the 12 um corridor and the 20 um margin. The
-corridor has about 325 usable vertical tracks and the margin about 540 usable horizontal ones, so both carry the 277
-wires, where all 842 would not fit. Along the die edge the link pins are in slice order, west to east and then down
+only its 277 return-link wires enter from the notch's west edge, through the corridor and the 20 um margin. The
+corridor needs 12 um, which hold about 325 usable vertical tracks, and is 26.24 um wide once the strip sets the
+die's height. The margin has about 540 usable horizontal tracks, so both carry the 277 wires, where all 842 would
+not fit. Along the die edge the link pins are in slice order, west to east and then down
 the notch.
 
 Test pins. ``scan_en``, ``scan_mode`` and every ``scan_in`` enter on the west edge. The scan outputs of the west
@@ -206,8 +214,8 @@ the column.
 
 Spine. The buses of the upper slices cross the row channel on M7 and run over the lower slices to the spine strip.
 Each slice carries about 1,120 spine wires. The busiest part of the strip, under the east column, carries both pair
-streams and the return bus, about 1,750 wires on M2, M4 and M6 at about 27 usable tracks per um, so the strip is
-65 um high. Each column's pair stage and return bus register stand in the strip under that column, because the
+streams and the return bus, about 1,750 wires on M2, M4 and M6 at about 22 usable tracks per um, so the strip is
+about 80 um high. Each column's pair stage and return bus register stand in the strip under that column, because the
 slices leave the top 200 ps from their burst pins and 300 ps to their return pins, while the hub's side of both
 registers has the whole cycle.
 

@@ -60,7 +60,7 @@ set notch_height_share 0.5
 set channel 12.0
 set north_margin 20.0
 set corridor 12.0
-set usable_tracks_per_um 27.0
+set usable_tracks_per_um 22.0
 set macro_halo 4.0
 set macro_grid 0.192
 set memory_halo 2.0
@@ -74,6 +74,8 @@ set tie_separation 5
 set pin_buffer BUFx8_ASAP7_75t_R
 set clock_ports {clk ring_clk}
 set pin_buffer_rows 4
+set port_buffer BUFx4_ASAP7_75t_R
+set slew_buffer BUFx8_ASAP7_75t_R
 set repeater_rows 10
 set signal_layers M2-M7
 set clock_layers M6-M7
@@ -95,6 +97,7 @@ set strap_width_m8 1.6
 set strap_pitch_m8 20.0
 set strap_width_m9 1.6
 set macro_supply_strip 10.0
+set macro_strap_clearance 2.0
 
 # bump sites on M9, an assumption until the package's bump map is fixed: one
 # site every 40 um along each M9 strap of its net, the VDD and VSS columns
@@ -151,12 +154,26 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_branch_strip_gap 2.0
 set macro_lead_window_min 30.0
 set macro_lead_window_max 60.0
+set macro_window 80.0
+# masters that the ECO stage may give the macro branch's delay buffers
+set macro_trim_masters {}
+foreach master {BUFx2_L BUFx2_R BUFx2_SL HB1xp67_L HB1xp67_R HB2xp67_R BUFx3_R BUFx4_R} {
+    lappend macro_trim_masters [regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}]
+}
 set cts_setup_margin 20
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set hold_margin 5
 
 # routing
 set route_setup_margin 0
+# Without adjustments the global route of the last layout had no overflow
+# and the detailed router ended at 1,639 violations. With 30% taken off M2
+# to M5 it overflowed in the strip under the east column, where most of those
+# markers lay, so the global routes now count with part of the tracks gone.
+set route_layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
+# detailed routing may start with this many tracks over the adjusted
+# capacity, which is still under the layers' whole capacity
+set route_overflow_limit 100
 # the paths across the die that the repair on global routes leaves 100 to
 # 130 ps short are few (about 35 ends), and the ECO stage repairs them on the
 # extracted wires
@@ -166,6 +183,10 @@ set route_threads 8
 # so that a route that does not close still ends with a database to judge
 set route_end_iteration 24
 set route_seed 1
+# the sign-off extraction reads up to 12 ps worse than the flow's on the
+# top's port paths, for setup and for hold
+set eco_setup_margin 10
+set eco_hold_margin 15
 # plain fillers of each threshold flavour; decap cells carry M1 shapes that
 # can break spacing to wires once the nets are routed
 set fill_cells {}

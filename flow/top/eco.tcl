@@ -16,11 +16,213 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # the routed wires' parasitics from the route stage's extraction; extracting
 # here would drop the router's patches before the database is written
 read_spef -corner slow $build_dir/5_route.spef
 read_spef -corner fast $build_dir/5_route.spef
+
+# port budgets again, from the mean clock arrival on the extracted wires
+source [file dirname [info script]]/../read_constraints.tcl
+read_spef -corner slow $build_dir/5_route.spef
+read_spef -corner fast $build_dir/5_route.spef
+
+proc arrival_at {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no arrival of clk at $pin at the $corner corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# the registers that drive the macro's inputs and take its outputs, as the
+# tree step finds them
+proc facing_clock_pins {macro} {
+    set block [ord::get_db_block]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend inputs [$macro getName]/[[$iterm getMTerm] getName]
+        } else {
+            lappend outputs [$macro getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set pins {}
+    foreach cell [concat [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells] \
+            [get_fanout -from [get_pins $outputs] -endpoints_only -only_cells]] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+                && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend pins [$inst getName]/CLK
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# the least distance, over both corners, of the lead from the edges of its
+# window and of the farthest facing register from the 80 ps bound
+proc window_margin {macro_pin facing} {
+    set margin 1000.0
+    foreach corner {slow fast} {
+        lassign [dict get $facing $corner] mean least most
+        set arrival [arrival_at $macro_pin $corner]
+        set lead [expr {$mean - $arrival}]
+        set apart [expr {max($most - $arrival, $arrival - $least)}]
+        set margin [expr {min($margin, $lead - $::macro_lead_window_min, $::macro_lead_window_max - $lead,
+            $::macro_window - $apart)}]
+        dict set ::macro_leads $corner [list $lead $apart]
+    }
+    return $margin
+}
+
+# every mix of masters for the branch's delay buffers is timed, and the one
+# with the widest margin stays
+proc trim_macro_clock {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::macro_master} {
+            set macro $inst
+        }
+    }
+    set macro_pin [$macro getName]/clk
+    set pins [facing_clock_pins $macro]
+    set facing [dict create]
+    foreach corner {slow fast} {
+        set arrivals [lmap pin $pins {arrival_at $pin $corner}]
+        dict set facing $corner [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[string match macro_clock_delay* [$inst getName]]} {
+            lappend delays [$inst getName]
+        }
+    }
+    set delays [lsort $delays]
+    set mixes [list {}]
+    foreach name $delays {
+        set longer {}
+        foreach mix $mixes {
+            foreach master $::macro_trim_masters {
+                lappend longer [concat $mix [list $master]]
+            }
+        }
+        set mixes $longer
+    }
+    set best ""
+    foreach mix $mixes {
+        foreach name $delays master $mix {
+            [$block findInst $name] swapMaster [$db findMaster $master]
+        }
+        set margin [window_margin $macro_pin $facing]
+        if {$best eq "" || $margin > [lindex $best 0]} {
+            set best [list $margin $mix $::macro_leads]
+        }
+    }
+    foreach name $delays master [lindex $best 1] {
+        [$block findInst $name] swapMaster [$db findMaster $master]
+    }
+    dict for {corner figures} [lindex $best 2] {
+        puts [format "macro clock, %s: lead %.1f ps, farthest facing register %.1f ps" $corner {*}$figures]
+    }
+    puts [format "macro clock chain {%s} of %d mixes, margin %.1f ps" [lindex $best 1] [llength $mixes] [lindex $best 0]]
+}
+
+# a master that synthesis could have used, or a scan flop, which the scan
+# stage puts in by name
+proc usable {master} {
+    foreach pattern $::dont_use_cells {
+        if {$pattern ne "SDF*" && [string match $pattern $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the driver of each pin over its slew limit takes the next drive strength of
+# its cell, where the library has one
+proc upsize_slew_drivers {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [$driver instance]] 1
+        }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*x)(\d+)(\w*_ASAP7_75t_\w+)$} $master -> stem drive rest]} {
+            continue
+        }
+        foreach step {1 2 3 4 5 6 7 8 9 10 11 12} {
+            set bigger [$db findMaster $stem[expr {$drive + $step}]$rest]
+            if {$bigger ne "NULL" && [usable [$bigger getName]]} {
+                if {[$inst getPlacementStatus] eq "FIRM"} {
+                    $inst setPlacementStatus PLACED
+                }
+                $inst swapMaster $bigger
+                incr resized
+                break
+            }
+        }
+    }
+    puts "drivers sized up for slew: $resized of [dict size $drivers]"
+    return $resized
+}
+
+# a wire still over the slew limit where its driver has no larger size gets
+# a buffer halfway between the driver and the load, leaves of the scan
+# enable tree too
+proc split_slow_wires {} {
+    set block [ord::get_db_block]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set split 0
+    foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set load_inst [$block findInst [get_full_name [$pin instance]]]
+        set driver_inst [$block findInst [get_full_name [$driver instance]]]
+        if {$load_inst eq "NULL" || $driver_inst eq "NULL"} {
+            continue
+        }
+        lassign [[$load_inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found load_x load_y
+        lassign [[$driver_inst findITerm [get_property $driver lib_pin_name]] getAvgXY] found driver_x driver_y
+        set net [[$load_inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        $net setDoNotTouch 0
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::slew_buffer -load_pins [list $pin] \
+            -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+        incr split
+    }
+    puts "wires split for slew: $split"
+}
 
 proc limit_violations {} {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -38,7 +240,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_b
 # timing is repaired: repair_design here buffered 8,995 nets, mostly long
 # wires, and the route then began again from 164,697 violations; the limits
 # that stay are those of wires over the slices, where no buffer can stand.
-set eco_round [expr {$setup_before < 0 || $hold_before < 0 || $limits_before > 0}]
+set eco_round [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $limits_before > 0}]
 if {$eco_round} {
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -46,10 +248,66 @@ if {$eco_round} {
     }
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0
+
+    # A buffer stands at each input port that still meets logic. Hold repair
+    # had put one at most ports, and sign-off wants one at every port that
+    # switches; the last layout left 32 ports straight on slice pins.
+    set die [$block getDieArea]
+    set inset [expr {int(2.0 * $dbu)}]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+        set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+        set name "port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] {_}]"
+        set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] $name]
+        set load_net [odb::dbNet_create $block "${name}_net"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $load_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $load_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+    }
+    global_connect
+    puts "buffers added at input ports: $port_buffers"
+
+    # The macro's clock lead is set on the extracted wires by the masters of
+    # its branch's delay buffers. The tree step aims it on estimated wires,
+    # and the routed top came out 20 ps early at the slow corner.
+    trim_macro_clock
+
+    # Drivers of the wires still over the slew limit get the next size up. A
+    # repair_design here had buffered 8,995 nets, mostly long wires over the
+    # slices, and the route then began again from 164,697 violations.
+    foreach round {1 2 3} {
+        if {[upsize_slew_drivers] == 0} {
+            break
+        }
+    }
+    split_slow_wires
+
+    repair_timing -setup -setup_margin $eco_setup_margin
     unset_dont_use [get_lib_cells $hold_delay_cells]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use [get_lib_cells $hold_delay_cells]
+
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]

@@ -655,8 +655,11 @@ add_pdn_connect -grid memory -layers {M5 M6}
 add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid memory -layers {M7 M8}
 
-# the macro's M8 supply pins take vias from the M9 straps above them
-define_pdn_grid -name phy -macro -cells [list $macro_master] -grid_over_boundary
+# The macro's M8 supply pins take vias from the M9 straps above them. The
+# core's M7 straps stop short of the macro, since those that reached its
+# north edge shorted the M7 pins under them.
+define_pdn_grid -name phy -macro -cells [list $macro_master] -grid_over_boundary \
+    -halo [list $macro_strap_clearance $macro_strap_clearance $macro_strap_clearance $macro_strap_clearance]
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 pdngen
 

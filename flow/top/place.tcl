@@ -239,10 +239,10 @@ while {[llength $sinks] > $fanout} {
     incr level
 }
 
-# the tree's nets keep their shape through repair, which may only size its
-# buffers; the port's own net spans the die to the top buffers, so repair
-# buffers it
-set_dont_touch [get_nets scan_en_net_*]
+# The leaf nets keep their shape through repair, which may only size their
+# buffers. The nets above them span the slices, and repair buffers them: kept
+# whole, their far ends reached 0.69 ns of slew.
+set_dont_touch [get_nets scan_en_net_0_*]
 global_connect
 
 # the scan and event wires of the slices cross the die to its edges and the

@@ -21,6 +21,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 proc route_globally {report} {
     file delete $report
@@ -34,6 +37,13 @@ proc route_globally {report} {
 # global route, and repair on its wires where the placement's estimate fell
 # short
 lassign [route_globally $build_dir/reports/route.congestion_first.rpt] route_report route_overflow
+estimate_parasitics -global_routing
+
+# The port budgets count from the register at the mean clock arrival, which
+# the constraints choose when they are read. Read before the wires had
+# parasitics, they chose one 33 to 40 ps late at both corners, and the repairs
+# passed port paths that sign-off failed.
+source [file dirname [info script]]/../read_constraints.tcl
 estimate_parasitics -global_routing
 set first_setup [worst_slack -max]
 set first_hold [worst_slack -min]
@@ -77,8 +87,8 @@ close $route_file
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/route.global_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $build_dir/reports/route.global_hold.rpt
 puts [format "timing on the global routes: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-if {$route_overflow > 0} {
-    error "global route ends with an overflow of $route_overflow"
+if {$route_overflow > $route_overflow_limit} {
+    error "global route ends with an overflow of $route_overflow, over the $route_overflow_limit tracks allowed"
 }
 # Detailed routing starts within route_setup_limit of setup on the global
 # routes; the paths left beyond that are repaired by the ECO stage on the
