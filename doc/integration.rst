@@ -36,12 +36,20 @@ confirms them:
 Supply
 ------
 
-The top's M8 and M9 mesh is fed from bump sites on M9. This block assumes a site every 40 um along each M9 strap,
-with the straps of each rail 40 um apart and the VDD and VSS columns 20 um apart, none of them in the 10 um strip
-along the macro's south edge, and each bump feeds 16 um of its strap. The places are listed by the floorplan step in
-``reports/bumps.rpt`` and given to sign-off as its supply sources. They are an
-assumption until the package team fixes the bump map, and the IR-drop figures rest on them. The drop limit of 3% per rail is shared
-as 2.5% for the top and 0.5% inside each slice.
+The top's M8 and M9 mesh is fed from bump sites on M9. This block assumes an array with a pitch of 40 um for each
+rail, the VDD and VSS columns 20 um apart and the rows at y = 22 + 40k um, with a VDD column on the macro's centre
+line. A site stands wherever its 16 um pad lies wholly on an M9 strap of its net, so none lies in the 10 um strip
+along the macro's south edge. Each slice column has a VDD column on its centre line with sites in the same rows,
+and beside it a VSS pair whose sites lie half a pitch off those rows. The array's own columns within 20 um of a
+slice column's centre line carry no sites. Over the macro a short VSS pair beside its VDD column has one site at
+y = 38.15 um, 16 um from the VDD site below it. The places are listed by the floorplan step in
+``reports/bumps.rpt`` and given to sign-off as its supply sources, each fed over 16 um of its strap. They are an
+assumption until the package team fixes the bump map, and the IR-drop figures rest on them. The drop limit of 3%
+per rail is shared as 2.5% for the top and 0.5% inside each slice.
+
+Sign-off's IR solve takes a slice or the macro as one load at the middle of each of its supply pins, so the top
+feeds those middles directly: the centre columns above, a close VDD and VSS pair of M7 straps on each slice
+column's centre line, and M8 straps at a 3.2 um pitch.
 
 Hand-off views
 --------------

@@ -92,10 +92,16 @@ set over_slice_track_share 0.75
 # power grid
 set rail_width 0.018
 set strap_width_m7 0.544
+set strap_spacing_m7 0.072
 set strap_pitch_m7 10.8
-set strap_width_m8 1.6
-set strap_pitch_m8 20.0
+# Dense M8, which carries no signals: every M6 strap of a slice then lies
+# within 1.6 um of an M8 strap of its net. The deck wants 1 um between long
+# M8 straps, and 2 um is the widest M9 it allows.
+set strap_width_m8 0.6
+set strap_pitch_m8 3.2
 set strap_width_m9 1.6
+set m9_long_spacing 1.0
+set slice_column_width_m9 2.0
 set macro_supply_strip 10.0
 set macro_strap_clearance 2.0
 
@@ -103,6 +109,10 @@ set macro_strap_clearance 2.0
 # site every 40 um along each M9 strap of its net, the VDD and VSS columns
 # 20 um apart, so each rail has a site per 40 x 40 um
 set bump_pitch 40.0
+set bump_pad 16.0
+# rows 2 um above the half pitch, so that the row over the macro has its
+# whole pad on the straps north of the macro's own supply strip
+set bump_row_offset 22.0
 
 # scan
 set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(\w+)$}

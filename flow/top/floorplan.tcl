@@ -630,10 +630,42 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 -offset 6.0
+
+# Each slice takes its supply at the middle of its M6 straps, so a VDD and
+# VSS pair of M7 straps, at the least spacing, sits on the centre line of
+# each slice column; the array's pitch is the nearest one that divides the
+# distance between the two columns.
+set core_x0 [microns [[$block getCoreArea] xMin]]
+set slice_centers {}
+foreach port [dict keys $slices] {
+    set box [[dict get $slices $port] getBBox]
+    lappend slice_centers [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set column_centers {}
+set members {}
+foreach x [lsort -real $slice_centers] {
+    if {[llength $members] > 0 && $x - [lindex $members end] > 1.0} {
+        lappend column_centers [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+        set members {}
+    }
+    lappend members $x
+}
+lappend column_centers [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+set column_span [expr {[lindex $column_centers end] - [lindex $column_centers 0]}]
+set m7_strap_pitch [expr {$column_span / max(1, round($column_span / $strap_pitch_m7))}]
+set m7_strap_pitch [expr {round($m7_strap_pitch / 0.002) * 0.002}]
+set m7_pair_offset [expr {($strap_width_m7 + $strap_spacing_m7) / 2}]
+set m7_offset [expr {fmod([lindex $column_centers 0] - $m7_pair_offset - $core_x0, $m7_strap_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing $strap_spacing_m7 -pitch $m7_strap_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -spacing [expr {$strap_pitch_m8 / 2 - $strap_width_m8}] \
+    -pitch $strap_pitch_m8 -offset 1.0
+# the M9 columns are shifted so that a VDD column runs along the macro's centre
+# line, where the solver joins the macro's M8 bars; fed anywhere else, the bars
+# carry all of the macro's current sideways
+set macro_center [expr {$macro_x + $macro_width / 2}]
+set m9_offset [expr {fmod($macro_center - $bump_pitch / 2 - $core_x0 - 10.0, $bump_pitch) + 10.0}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $strap_width_m9}] -offset 10.0
+    -spacing [expr {$bump_pitch / 2 - $strap_width_m9}] -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -663,9 +695,155 @@ define_pdn_grid -name phy -macro -cells [list $macro_master] -grid_over_boundary
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# A pair of short VSS straps flanks the VDD column on the macro's centre line
+# and takes the same vias to the VSS bars, so that VSS too reaches the bars
+# next to their middle. The straps keep the spacing that long M9 wires need.
+set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
+set bar_via ""
+foreach box [$vss_wire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "" && [[[$box getBlockVia] getBottomLayer] getName] eq "M8"
+            && [[[$box getBlockVia] getTopLayer] getName] eq "M9" && [$box yMax] - [$box yMin] > int($strap_width_m8 * $dbu)} {
+        set bar_via [$box getBlockVia]
+        break
+    }
+}
+if {$bar_via eq ""} {
+    error "no M8 to M9 via of VSS to copy over the macro"
+}
+set center_dbu [expr {int(round($macro_center * $dbu))}]
+set pair_y0 -1
+foreach box [[lindex [[$block findNet VDD] getSWires] 0] getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] < $center_dbu && [$box xMax] > $center_dbu} {
+        set pair_y0 [$box yMin]
+    }
+}
+if {$pair_y0 < 0} {
+    error "no VDD column on the macro's centre line"
+}
+set half_width [expr {int($strap_width_m9 * $dbu / 2)}]
+set pair_offset [expr {int(($strap_width_m9 + $m9_long_spacing) * $dbu)}]
+set macro_transform [$macro getTransform]
+foreach x [list [expr {$center_dbu - $pair_offset}] [expr {$center_dbu + $pair_offset}]] {
+    odb::dbSBox_create $vss_wire [[$db getTech] findLayer M9] [expr {$x - $half_width}] $pair_y0 \
+        [expr {$x + $half_width}] [[$macro getBBox] yMax] STRIPE
+    foreach mpin [[[$macro getMaster] findMTerm VSS] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            set bar [$geometry getBox]
+            $macro_transform apply $bar
+            odb::dbSBox_create $vss_wire $bar_via $x [expr {([$bar yMin] + [$bar yMax]) / 2}] STRIPE
+        }
+    }
+}
+
+# A VDD column runs on each slice column's centre line with a VSS pair beside
+# it, over the whole height of the array's straps, and takes vias to every M8
+# strap of its net. Array straps give way where they come closer than the long
+# wire spacing or where their sites would stand closer than half the bump
+# pitch to the column's own sites in the same row.
+set m9_layer [[$db getTech] findLayer M9]
+set strap_via ""
+foreach box [[lindex [[$block findNet VDD] getSWires] 0] getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "" && [[[$box getBlockVia] getBottomLayer] getName] eq "M8"
+            && [$box yMax] - [$box yMin] == int($strap_width_m8 * $dbu)} {
+        set strap_via [$box getBlockVia]
+        break
+    }
+}
+if {$strap_via eq ""} {
+    error "no M8 to M9 via of the core straps to copy"
+}
+set column_width [expr {int($slice_column_width_m9 * $dbu)}]
+set strap_width [expr {int($strap_width_m9 * $dbu)}]
+set spacing [expr {int($m9_long_spacing * $dbu)}]
+set pair_offset [expr {$column_width / 2 + $spacing + $strap_width / 2}]
+set reach [expr {$pair_offset + $strap_width / 2 + $spacing}]
+set site_clearance [expr {int($bump_pitch / 2 * $dbu)}]
+set pair_straps {}
+foreach center $column_centers {
+    set c [expr {int(round($center * $dbu))}]
+    set y0 -1
+    set y1 -1
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set swire [lindex [$net getSWires] 0]
+        set removed {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            if {$y0 < 0 || [$box yMax] - [$box yMin] > $y1 - $y0} {
+                set y0 [$box yMin]
+                set y1 [$box yMax]
+            }
+            if {([$box xMax] > $c - $reach && [$box xMin] < $c + $reach)
+                    || abs(([$box xMin] + [$box xMax]) / 2 - $c) < $site_clearance} {
+                lappend removed [list [$box xMin] [$box xMax]]
+                odb::dbSBox_destroy $box
+            }
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                set kept {}
+                foreach pin_box [$pin getBoxes] {
+                    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                    set keep 1
+                    foreach span $removed {
+                        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                            set keep 0
+                        }
+                    }
+                    if {$keep} {
+                        lappend kept [list [$pin_box getTechLayer] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+                    }
+                }
+                if {[llength $kept] < [llength [$pin getBoxes]]} {
+                    odb::dbBPin_destroy $pin
+                    set pin [odb::dbBPin_create $port]
+                    foreach box $kept {
+                        odb::dbBox_create $pin {*}$box
+                    }
+                    $pin setPlacementStatus FIRM
+                }
+            }
+        }
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "" || [[[$box getBlockVia] getTopLayer] getName] ne "M9"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            foreach span $removed {
+                if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+    foreach {net_name x width} [list VDD $c $column_width VSS [expr {$c - $pair_offset}] $strap_width \
+            VSS [expr {$c + $pair_offset}] $strap_width] {
+        set net [$block findNet $net_name]
+        set swire [lindex [$net getSWires] 0]
+        odb::dbSBox_create $swire $m9_layer [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] $y1 STRIPE
+        set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+        odb::dbBox_create $pin $m9_layer [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] $y1
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box xMin] < $x - $width / 2
+                    && [$box xMax] > $x + $width / 2 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                odb::dbSBox_create $swire $strap_via $x [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+            }
+        }
+        if {$net_name eq "VSS"} {
+            lappend pair_straps $x
+        }
+    }
+}
+
 # bump sites
-# every M9 strap carries a site of its net every bump pitch, clear of the
-# notch and of the macro's own supply strip, which the straps already avoid
+# every M9 strap carries a site of its net every bump pitch where the whole
+# pad lies on it, clear of the notch and of the macro's own supply strip,
+# which the straps already avoid; a strap shorter than the pitch, the VSS pair
+# over the macro, shares one site at its north end, and the VSS pair beside a
+# slice column's VDD column takes its sites half a pitch off the VDD rows
 file mkdir $build_dir/reports
 set bump_file [open $build_dir/reports/bumps.rpt w]
 puts $bump_file "# net layer x_um y_um, on a pitch of $bump_pitch um along each M9 strap"
@@ -677,11 +855,25 @@ foreach net_name {VDD VSS} {
                 continue
             }
             set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-            for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-                if {$y * $dbu > [$wire yMin] + $bump_pitch * $dbu / 4 && $y * $dbu < [$wire yMax] - $bump_pitch * $dbu / 4} {
-                    puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $y]
-                    dict incr bump_count $net_name
+            set y_min [expr {[microns [$wire yMin]] + $bump_pad / 2}]
+            set y_max [expr {[microns [$wire yMax]] - $bump_pad / 2}]
+            set row_offset $bump_row_offset
+            if {[lsearch -exact $pair_straps [expr {([$wire xMin] + [$wire xMax]) / 2}]] >= 0} {
+                set row_offset [expr {$bump_row_offset + $bump_pitch / 2}]
+            }
+            if {[microns [expr {[$wire yMax] - [$wire yMin]}]] < $bump_pitch} {
+                set sites [list $y_max]
+            } else {
+                set sites {}
+                for {set y $row_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+                    if {$y >= $y_min && $y <= $y_max} {
+                        lappend sites $y
+                    }
                 }
+            }
+            foreach y $sites {
+                puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $y]
+                dict incr bump_count $net_name
             }
         }
     }
