@@ -181,9 +181,10 @@ set route_setup_margin 0
 # to M5 it overflowed in the strip under the east column, where most of those
 # markers lay, so the global routes now count with part of the tracks gone.
 set route_layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
-# detailed routing may start with this many tracks over the adjusted
-# capacity, which is still under the layers' whole capacity
-set route_overflow_limit 100
+# Detailed routing may start with this many tracks over the adjusted
+# capacity; runs that began 20 to 68 tracks over it, none over the whole
+# capacity, closed with no violation.
+set route_overflow_limit 200
 # the paths across the die that the repair on global routes leaves 100 to
 # 130 ps short are few (about 35 ends), and the ECO stage repairs them on the
 # extracted wires

@@ -631,10 +631,7 @@ define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
-# Each slice takes its supply at the middle of its M6 straps, so a VDD and
-# VSS pair of M7 straps, at the least spacing, sits on the centre line of
-# each slice column; the array's pitch is the nearest one that divides the
-# distance between the two columns.
+# the centre lines of the slice columns, where the M9 columns below stand
 set core_x0 [microns [[$block getCoreArea] xMin]]
 set slice_centers {}
 foreach port [dict keys $slices] {
@@ -651,12 +648,16 @@ foreach x [lsort -real $slice_centers] {
     lappend members $x
 }
 lappend column_centers [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 2.0
+
+# Each slice takes its supply at the middle of its M6 straps, so a VDD and VSS
+# pair of M7 straps at the least spacing runs on each slice column's centre
+# line. Pairs at the array's pitch over the whole die stalled the router at
+# 15,000 shorts on M7 over the slices.
 set column_span [expr {[lindex $column_centers end] - [lindex $column_centers 0]}]
-set m7_strap_pitch [expr {$column_span / max(1, round($column_span / $strap_pitch_m7))}]
-set m7_strap_pitch [expr {round($m7_strap_pitch / 0.002) * 0.002}]
-set m7_pair_offset [expr {($strap_width_m7 + $strap_spacing_m7) / 2}]
-set m7_offset [expr {fmod([lindex $column_centers 0] - $m7_pair_offset - $core_x0, $m7_strap_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing $strap_spacing_m7 -pitch $m7_strap_pitch -offset $m7_offset
+set pair_offset [expr {[lindex $column_centers 0] - $core_x0 - ($strap_width_m7 + $strap_spacing_m7) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing $strap_spacing_m7 -pitch $column_span \
+    -offset $pair_offset -number_of_straps [llength $column_centers]
 add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -spacing [expr {$strap_pitch_m8 / 2 - $strap_width_m8}] \
     -pitch $strap_pitch_m8 -offset 1.0
 # the M9 columns are shifted so that a VDD column runs along the macro's centre
@@ -687,13 +688,67 @@ add_pdn_connect -grid memory -layers {M5 M6}
 add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid memory -layers {M7 M8}
 
-# The macro's M8 supply pins take vias from the M9 straps above them. The
-# core's M7 straps stop short of the macro, since those that reached its
-# north edge shorted the M7 pins under them.
-define_pdn_grid -name phy -macro -cells [list $macro_master] -grid_over_boundary \
-    -halo [list $macro_strap_clearance $macro_strap_clearance $macro_strap_clearance $macro_strap_clearance]
+# the macro's M8 supply pins take vias from the M9 straps above them
+define_pdn_grid -name phy -macro -cells [list $macro_master] -grid_over_boundary
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+# The centre pairs stop at the strip. Through the strip their via stacks down
+# to every rail closed the horizontal layers, and the router left 44 shorts
+# along the two centre lines there.
+set pair_half [expr {int(($strap_width_m7 + $strap_spacing_m7 / 2) * $dbu) + 1}]
+set pair_bottom [tcl::mathfunc::min {*}[lmap inst [dict values $slices] {[$inst getBBox] yMin}]]
+set clipped 0
+foreach center $column_centers {
+    set c [expr {int(round($center * $dbu))}]
+    foreach net_name {VDD VSS} {
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        foreach box [$swire getWires] {
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $c) > $pair_half || [$box yMin] >= $pair_bottom} {
+                continue
+            }
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                if {[$box yMax] > $pair_bottom} {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $pair_bottom [$box xMax] [$box yMax] STRIPE
+                }
+            }
+            odb::dbSBox_destroy $box
+            incr clipped
+        }
+    }
+}
+puts "centre pair shapes cut back above the strip: $clipped"
+
+# The core's M7 straps that reach the macro's north edge start 2 um above it,
+# since there they shorted the macro's M7 pins, and their vias there go too.
+set macro_box [$macro getBBox]
+set clear_top [expr {[$macro_box yMax] + int($macro_strap_clearance * $dbu)}]
+set trimmed 0
+foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    foreach box [$swire getWires] {
+        if {[$box xMax] <= [$macro_box xMin] || [$box xMin] >= [$macro_box xMax]
+                || [$box yMin] >= $clear_top || [$box yMax] <= [$macro_box yMax]} {
+            continue
+        }
+        if {[$box isVia]} {
+            if {[$box getBlockVia] ne "" && [[[$box getBlockVia] getBottomLayer] getName] eq "M7"} {
+                odb::dbSBox_destroy $box
+                incr trimmed
+            }
+            continue
+        }
+        if {[[$box getTechLayer] getName] ne "M7"} {
+            continue
+        }
+        if {[$box yMax] > $clear_top} {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $clear_top [$box xMax] [$box yMax] STRIPE
+        }
+        odb::dbSBox_destroy $box
+        incr trimmed
+    }
+}
+puts "M7 strap ends and vias cut back at the macro: $trimmed"
 
 # A pair of short VSS straps flanks the VDD column on the macro's centre line
 # and takes the same vias to the VSS bars, so that VSS too reaches the bars
