@@ -110,6 +110,12 @@ routing layers       signal and clock layers within M2 to M7, other     signal M
 The top of the frozen RTL (commit 50fd5dd), placed with the flow of commit 9e32adb, passed every item again in
 25 s, with the same outline, channels, macro place and pin sides; only the routing layers now read clock M6-M7.
 
+Placed with the flow of commit a07745f, whose strip is sized at 22 usable tracks per um, the top passed every item
+again. The outline reads ``599.400 x 299.700 um box (2.000:1), notch 239.760 x 149.850 um (40.0% x 50.0%) from
+(359.640, 149.850)``, the channels are unchanged (11.880, 11.664 and 11.880 um), ``u_phy`` spans x = 414.528 to
+544.528 um, the link pins run in slice order from x = 3.216 to 357.576 um, and the 277 ``rsp3_*`` pins lie on
+the notch's west edge from y = 207.840 to 297.504 um. The fault runs were not repeated on this placement.
+
 ``make floorplan-check-top-faults`` made 10 broken copies of that placement or of the top's settings (the die
 made a rectangle, a flop in the notch, ``u_slice2`` turned to R0, ``u_slice3`` moved 5 um east, the macro lifted
 by 20 um, ``req2_valid`` moved to the west end of the north edge, ``rsp3_valid`` moved to the north edge,
