@@ -186,3 +186,25 @@ figures of the last whole sign-off run that was recorded.
      - fail, 8 rules
      - 10,947
      - ``top_signoff_run1.rst``
+   * - emory_amc
+     - 50fd5dd
+     - e80936e
+     - detailed route, stopped
+     - -130.3 ps routed globally before repair
+     - 
+     - 
+     - 106
+     - 15,274 router markers after 3 passes
+     - 
+     - ``top_signoff.rst``
+   * - emory_amc
+     - 50fd5dd
+     - a07745f
+     - routed, ECO, GDS
+     - -8.8 ps routed, +1.7 ps after the ECO round
+     - 0
+     - +15.6 ps
+     - 26
+     - none but the 554 at the notch
+     - 11,167
+     - ``top_signoff.rst``

@@ -59,6 +59,42 @@ typical corner (``TT``, 0.70 V), because the configuration names no other.
 Results
 -------
 
+The checks ran on the outputs of the top's sign-off run 2 (routed top of flow a07745f, ``runs/top_signoff_run2.rst``)
+and of the slice's run 7, each target as ``make TARGET``. The timing sessions read 219,223 leaf instances, 34,327
+in each slice, and found 114 drivers without parasitics.
+
+=============================  ================================  ================================
+Item                           SS                                FF
+=============================  ================================  ================================
+macro clock lead               50.5 ps                           27.6 ps, FAIL (30 to 60)
+macro clock window             macro 410.6 ps, registers 435.5   macro 265.0 ps, registers 271.9
+                               to 492.8 ps, 82.2 ps at most,     to 319.1 ps, 54.1 ps at most
+                               FAIL (80)
+insertion ``clk``              502.1 ps, 56,847 registers        326.3 ps
+insertion ``ring_clk``         209.1 ps, 679 registers           126.5 ps
+``func`` setup                 WNS +23.71 ps                     WNS +199.16 ps
+``func`` hold                  WNS +13.37 ps                     WNS +8.86 ps
+``func`` macro inputs          setup +132.38 ps, hold            setup +473.39 ps, hold
+(605 of 605 pins timed)        +119.98 ps                        +31.29 ps
+``func`` macro outputs         setup +262.77 ps, hold            setup +472.78 ps, hold
+(514 of 514 pins timed)        +105.26 ps                        +150.86 ps
+``shift`` setup                WNS +4,644.79 ps                  WNS +5,334.58 ps
+``shift`` hold                 WNS +13.37 ps                     WNS +8.86 ps
+=============================  ================================  ================================
+
+``vt-mix`` passed: SLVT is 1.4% of the slice's 34,327 cells and 12.7% of the top's 81,882 (10,428 SLVT, 3,714
+LVT, 67,740 RVT). ``macro-ir`` passed: the run's solves (0.7 V) give 1.61 mV (0.230%) at ``u_phy``'s ``VDD`` and
+10.48 mV (1.498%) at its ``VSS``, at most 2.5%.
+
+The macro's clock lead and window miss by 2.4 ps at FF and 2.2 ps at SS. The ECO stage chose the branch's delay
+buffers from 64 mixes on the flow's extraction, where the best mix left the window's farthest register 80.1 ps
+after the macro at SS and the lead 30.3 ps at FF, a margin of -0.1 ps. The facing registers spread over 57.3 ps at
+SS and 47.2 ps at FF, so a lead of at least 30 ps at FF leaves little of the 80 ps at SS for that spread; a
+tighter tree on the facing registers is the cure, and masters alone do not reach it.
+
+Results of the second pass
+--------------------------
+
 The checks ran on the outputs of the top's sign-off run 1 (routed top of flow 9e32adb with the ECO stage of
 d08ed23, ``runs/top_signoff_run1.rst``) and of the slice's run 7, each target as ``make TARGET``. The timing
 sessions read 213,799 leaf instances, 34,327 in each slice, and found 114 drivers without parasitics.

@@ -6,14 +6,81 @@ views (LEF and Liberty at SS, TT and FF from ``make views-slice``). Timing is at
 both corners for hold, with the 5% derates and the uncertainties of the constraints. Figures that rest on the
 memories' typical-only model are estimates. The first pass (RTL 5baa33a, flows up to e2bc615) did not reach a
 routed top; the second pass (RTL 50fd5dd, flow 9e32adb and its ECO stage of d08ed23) did, and its sign-off run is
-recorded in ``top_signoff_run1.rst``.
+recorded in ``top_signoff_run1.rst``. The third pass (flow a07745f) routed the top with no router violation, and
+its whole sign-off run is recorded in ``top_signoff_run2.rst``.
 
 .. image:: emory_amc.png
    :width: 100%
 
-The picture is the routed top of flow 9e32adb: the four slices in the west leg with the M7 wires that cross them,
+The picture is the routed top of flow a07745f: the four slices in the west leg with the M7 wires that cross them,
 the macro under the notch with the eight return-buffer memories above it, and the top's cells in the strip and the
 hub.
+
+Third pass
+----------
+
+Each row is one run of the stages named on the frozen RTL (commit 50fd5dd). Runs marked scratch ran the scripts
+named in a copy of the repository outside ``make``; their changes are described below the table.
+
+==============================  ==========================  ==========  ========  ========  ===========  =======
+Flow                            Stage                       WNS         Hold      Overflow  Violations   Buffers
+==============================  ==========================  ==========  ========  ========  ===========  =======
+strip at 22, scratch            global route, repaired      +8.7 ps     +6.8 ps   20
+strip at 22, scratch            routed                      +2.7 ps     +8.1 ps             46 + 554
+strip at 22, scratch            ECO round                   +8.2 ps     +20.6 ps            48 + 554
+02797ed, scratch                routed                      +4.4 ps     +6.9 ps             0 + 554
+02797ed, scratch                ECO round                   +8.5 ps     -5.9 ps             0 + 554     35,368
+e80936e                         detailed route, 3 passes                          106       15,274
+M7 as before, scratch           ECO round                   +9.7 ps     +19.3 ps            0 + 554     35,323
+centre pairs to the die edge    routed                                                      44 + 554
+a07745f                         global route, repaired      -5.5 ps     +13.2 ps  26
+a07745f                         routed, extracted           -8.8 ps     +7.2 ps             0 + 554
+a07745f                         ECO round                   +1.7 ps     +15.6 ps            0 + 554     34,885
+==============================  ==========================  ==========  ========  ========  ===========  =======
+
+Violations are the router's own, given as those it can mend plus the 554 that it counts between the 277
+``rsp3_*`` ports and the notch. It takes the notch as an obstruction and ends each call after a few rounds with
+the message that the layout does not close. Sign-off's routing check runs the same rule check on its own export of
+the layout, and reports none at the notch (``top_signoff_run2.rst``).
+
+The second pass left 1,639 violations after routing, most of them in the strip under the east column. Global
+routes of that layout with 30% of the tracks on M2 to M5 held back overflowed there by about 66 tracks across the
+strip, which also carries the column registers' own wires between the slice pins and the registers, so the
+outline was derived again at 22 usable tracks per um instead of 27 (a strip of 79.65 um and a die of 599.400 x
+299.700 um; ``doc/plan.rst``). With that and 10 to 15% of each layer held back in the global routes, the detailed
+router closed the strip in four passes, and the route stage took 209 s instead of 1,220 s.
+
+The port budgets of the constraints count from the register at the mean clock arrival, which the constraints
+choose when they are read. Read before the wires had parasitics, they had chosen a register 33 to 40 ps later
+than the mean at both corners, so the flow's repairs passed port paths that sign-off failed (the hold misses at
+slice 3's request pins and the output miss at ``req1_ready`` in run 1). The route and ECO stages now read the
+constraints again once the parasitics are there.
+
+The remaining violations of the first scratch run were M7 shorts at the macro's north edge, where the core's M7
+straps ended on its M7 pins; the straps and their vias now stop 2 um short of the edge. The ECO stage now keeps
+10 ps of setup and 15 ps of hold in hand for the sign-off extraction, puts a buffer at each input port that still
+meets logic (440 in the last run), chooses the masters of the macro clock branch's delay buffers from 64 mixes
+on the extracted wires, and sizes up the drivers of wires over the slew limit or splits the wire where the driver
+has no larger size. In the second scratch run the clock branch was chosen after the hold repair and left the
+macro's inputs 5.9 ps short of hold, so it now comes first.
+
+The grid was then rebuilt for the IR solve (see below). M7 straps in close VDD and VSS pairs at the array's pitch
+over the whole die stalled the router at 15,274 violations after three passes, 14,846 of them M7 shorts over the
+slices, so the array keeps its old pitch and one pair runs on each slice column's centre line. Run through the
+strip, those two pairs left 44 shorts along their centre lines, where their via stacks down to every rail closed
+the horizontal layers; they now stop at the lower slices' edge. The global routes of a07745f began with an
+overflow of 26 tracks over the adjusted capacity, none over the whole.
+
+Sign-off's IR solve takes each slice and the macro as one load at the middle of each of their supply pins. On the
+routed top of the second pass it gave 238 mV at the macro's pins and 31 to 36 mV at the slices' middles against
+17.5 mV. An estimate of the same solve on the floorplan database (an own script, not part of the flow) traced the
+macro's drop to the bump rule, which kept no site on the straps over the macro and fed it through 30 um of M9, and
+the slices' to the M6 run from the nearest M7 strap to the middle, the M7 run to the M8 crossings 20 um apart and
+the distance to the nearest M9 column. The grid now has a VDD M9 column on the macro's and on each slice column's
+centre line with VSS pairs beside them, bump rows that keep a site wherever its whole pad lies on a strap, the M7
+pairs above, and M8 at a 3.2 um pitch. On the floorplan of a07745f the estimate gives at most 16.1 mV on VDD (the
+hub's north-east corner) and 10.5 mV on VSS. Sign-off's solves of the routed top (run 2) give 14.22 mV on VDD and
+16.11 mV on VSS, both at hub memories, 1.61 mV and 10.48 mV at the macro's pins, against 17.5 mV.
 
 Second pass
 -----------
