@@ -21,7 +21,7 @@ emory_amc_SDC ?= constraints/emory_amc_flow.sdc
 emory_amc_SDC_FILES = $(sort $(wildcard $(dir $(emory_amc_SDC))emory_amc_*.sdc) $(emory_amc_SDC))
 FLOW_TOP := $(FLOW_OUT)/emory_amc
 
-FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl
+FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl flow/power_vias.tcl
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice final-slice ci-slice \
 	equiv-slice synth-top FORCE

@@ -230,6 +230,9 @@ add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 pdngen
 
+source [file dirname [info script]]/../power_vias.tcl
+trim_even_via_pads [ord::get_db_block] M4
+
 write_db $build_dir/2_floorplan.odb
 write_def $build_dir/2_floorplan.def
 
