@@ -4,15 +4,15 @@ amc_slice,bench_cycles,3758
 amc_slice,bench_power_from_ns,371
 amc_slice,bench_power_to_ns,2371
 amc_slice,bench_read_latency,6
-amc_slice,cell_area_um2,6210.77
+amc_slice,cell_area_um2,6219.39
 amc_slice,core_area_um2,14504.8
 amc_slice,die_area_um2,15049
 amc_slice,excepted_endpoints,0
 amc_slice,exceptions,2
-amc_slice,hold_slack_ns,0.00801
+amc_slice,hold_slack_ns,0.007704
 amc_slice,period_ns,1
-amc_slice,power_mw,50.067
-amc_slice,setup_slack_ns,0.024156
+amc_slice,power_mw,49.8456
+amc_slice,setup_slack_ns,0.027547
 amc_slice,synth_cells,25369
 amc_slice,timed_endpoints,47842
-amc_slice,wire_length_um,295189
+amc_slice,wire_length_um,295616

@@ -3,8 +3,8 @@ Slice clock tree, routing and sign-off
 
 The slice at ``WORDS_PER_PASS`` = 8 (RTL of commit 5baa33a, 25,369 synthesized cells) was taken from its placed
 checkpoint to GDS and its block views with ``make final-slice``, and signed off with
-``signoff run signoff/amc_slice.toml -j 8 --out build/signoff/amc_slice``. Four sign-off runs were made, each on
-a layout rebuilt from a clean stage chain by the flow commit named in the table below.
+``signoff run signoff/amc_slice.toml -j 8 --out build/signoff/amc_slice``. Eight sign-off runs were made, each on
+a layout rebuilt from a clean stage chain by the flow commit named below.
 
 Layout stages
 -------------
@@ -135,11 +135,31 @@ stamps (commit a5994ea), and run 7 ran on that GDS with ``-j 10``::
 
 Its figures again equal run 4's: setup +24.2 ps, hold +8.0 ps, static IR drop 0.348%, 49.86 mW.
 
+Run 8
+-----
+
+The top's sign-off run 2 found M4.W.3 (an M4 shape whose height is an even multiple of the 24 nm minimum width)
+on the M4 pads of the slice's memory-grid vias: pdngen sizes each M4-M5 via pad to the memory's 96 nm supply
+bar, and the GDS holds the pad alone, since the memories have no layout. None of the slice's own sampled windows
+had held one. From commit 62c5e03 the floorplan swaps each such via for a copy whose M4 pad is 72 nm high
+(``flow/power_vias.tcl``, 1,110 vias of two kinds), inside the bar. The slice was rebuilt with
+``make final-slice`` (34,593 cells) and run 8 is the whole run with ``--record``::
+
+    PASS  drc          3 of 3 items passed, 1010 s
+    PASS  ir           2 of 2 items passed, 1061 s
+    PASS  sdc          20 of 20 items passed, 1618 s
+    SIGNOFF PASS amc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +27.5 ps, hold +7.7 ps, static IR drop 0.348% (2.43 mV), 49.85 mW, wire length 295,616 um, written to
+``runs/signoff.csv``. A second draw of DRC windows (``--only drc --seed 1``, its own output folder) passed as
+well (``PASS  drc  3 of 3 items passed``).
+
 What was not checked
 --------------------
 
 The memories have a typical timing view only, so every path through them and their power are estimates. Flat
 timing of the slice inside the top is recorded with the top's sign-off run. The DRC deck ran on 36 of the die's
-170 windows, as the sign-off command samples a die of this size. The slice's bench is the top's, so runs 1 to 5
+170 windows in each run, as the sign-off command samples a die of this size; run 8 and its second draw together
+covered at most 72 of them. The slice's bench is the top's, so runs 1 to 5
 used the RTL of commit bea0b59, before the arbiter's rule of DR-23, which changes only the top's RTL, and runs 6
 and 7 the frozen RTL.
