@@ -693,6 +693,9 @@ define_pdn_grid -name phy -macro -cells [list $macro_master] -grid_over_boundary
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+source [file dirname [info script]]/../power_vias.tcl
+trim_even_via_pads $block M4
+
 # The centre pairs stop at the strip. Through the strip their via stacks down
 # to every rail closed the horizontal layers, and the router left 44 shorts
 # along the two centre lines there.
