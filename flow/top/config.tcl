@@ -139,14 +139,16 @@ set setup_margin 100
 # clock tree
 # the macro's clock pin is clocked 30 to 60 ps before the hub registers that
 # face it, within the 80 ps window, for hold at its inputs
-# The leads that such chains gave on one clock tree lay on a line, the fast
-# lead about 0.55 times the slow one, so both are in the window only for a
-# slow lead of about 53 to 60 ps; the chains step through that range.
+# The chains' delay buffers are of threshold R, which slows most at the slow
+# corner, so the longer the chain, the nearer the fast lead comes to the slow.
 set macro_branch_chains {}
-foreach delays {{BUFx2_L BUFx2_L} {BUFx2_L HB1xp67_L} {HB1xp67_L HB1xp67_L} {BUFx2_L BUFx2_R} {BUFx2_R BUFx2_L}
-        {HB1xp67_R BUFx2_L} {HB1xp67_L BUFx2_SL} {BUFx2_R BUFx2_SL} {HB1xp67_R} {BUFx2_R} {HB2xp67_R}} {
+foreach delays {{BUFx4_R} {BUFx2_R} {HB1xp67_R} {HB2xp67_R} {HB1xp67_R HB1xp67_R} {HB4xp67_R} {HB2xp67_R HB1xp67_R}
+        {HB2xp67_R HB2xp67_R} {HB4xp67_R HB1xp67_R} {HB4xp67_R HB2xp67_R} {HB4xp67_R HB4xp67_R}
+        {HB4xp67_R HB4xp67_R HB1xp67_R} {HB4xp67_R HB4xp67_R HB2xp67_R} {HB4xp67_R HB4xp67_R HB4xp67_R}} {
     lappend macro_branch_chains [concat BUFx4_ASAP7_75t_R [lmap master $delays {regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}}]]
 }
+set macro_feed_levels 4
+set macro_lead_margin 6.0
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -159,15 +161,24 @@ set clock_branch_buffer BUFx12_ASAP7_75t_L
 set clock_branch_wire_delay 0.25
 set clock_branch_delay 35.0
 set clock_branch_tolerance 10.0
+set facing_gate_tolerance 4.0
+set facing_most_delays 4
+# delay masters with their delay at the slow corner into a light load
+set facing_delay_masters {{HB1xp67_ASAP7_75t_SL 25} {BUFx2_ASAP7_75t_L 35} {HB2xp67_ASAP7_75t_L 42} {HB4xp67_ASAP7_75t_L 66}}
 set clock_branch_most_delays 6
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_branch_strip_gap 2.0
 set macro_lead_window_min 30.0
 set macro_lead_window_max 60.0
 set macro_window 80.0
-# masters that the ECO stage may give the macro branch's delay buffers
+# masters that the ECO stage may give the macro branch's buffer and its
+# delay buffers
+set macro_trim_buffer_masters {}
+foreach master {BUFx2_R BUFx3_R BUFx4_R BUFx5_R BUFx6f_R BUFx2_L BUFx3_L BUFx4_L BUFx6f_L} {
+    lappend macro_trim_buffer_masters [regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}]
+}
 set macro_trim_masters {}
-foreach master {BUFx2_L BUFx2_R BUFx2_SL HB1xp67_L HB1xp67_R HB2xp67_R BUFx3_R BUFx4_R} {
+foreach master {BUFx2_L BUFx2_R HB1xp67_L HB1xp67_R HB2xp67_R HB4xp67_R BUFx3_R BUFx4_R} {
     lappend macro_trim_masters [regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}]
 }
 set cts_setup_margin 20

@@ -149,10 +149,41 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the driver of a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# whether a clock net lies behind a clock gate
+proc gated_net {net} {
+    for {set hop 0} {$hop < 30} {incr hop} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # arrival of every buffered net of the clk tree at the slow corner
+# A branch fed from behind a clock gate would stop with the gate, so the
+# gates' own subtrees offer no feed.
 set tree_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match memory_clock_* [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK" || [string match memory_clock_* [$net getName]] || [gated_net $net]} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -279,6 +310,11 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
     }
 }
 
+source [file dirname [info script]]/facing.tcl
+set macro_name [$macro getName]
+set facing_clock_pins [facing_clock_pins $macro]
+puts "hub registers facing the macro: [llength $facing_clock_pins]"
+
 # the slices' clock pins
 # A slice's own registers come its insertion delay after its clock pin, so
 # the pin is clocked that much before the top's registers. The branch buffer
@@ -300,101 +336,82 @@ foreach pass {1 2} {
     }
 }
 
-# the hub registers that face the macro: those that drive its inputs and
-# those that take its outputs
-set macro_name [$macro getName]
-set macro_inputs {}
-set macro_outputs {}
-foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-        continue
-    }
-    if {[$iterm isInputSignal]} {
-        lappend macro_inputs $macro_name/[[$iterm getMTerm] getName]
-    } else {
-        lappend macro_outputs $macro_name/[[$iterm getMTerm] getName]
-    }
-}
-set facing_clock_pins {}
-foreach cell [concat [get_fanin -to [get_pins $macro_inputs] -startpoints_only -only_cells] \
-        [get_fanout -from [get_pins $macro_outputs] -endpoints_only -only_cells]] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-            && ![string match ICG* [[$inst getMaster] getName]]} {
-        lappend facing_clock_pins [$inst getName]/CLK
-    }
-}
-set facing_clock_pins [lsort -unique $facing_clock_pins]
-puts "hub registers facing the macro: [llength $facing_clock_pins]"
-
 # the macro's clock pin, the lead before the facing registers
 # A lead made of cells is about 0.55 times as long at the fast corner as at the
 # slow one, so a lead within 30 to 60 ps at both corners needs 55 to 60 ps at
-# the slow one and a branch that scales as the facing registers' own clock
-# does: a clock gate of threshold R and leaf buffers. A feed from anywhere in
-# the tree gave a branch of mostly wire, which scaled 0.66 times and left a
-# lead of 12 ps at the fast corner. The branch is therefore fed from the
-# clock input of the facing registers' busiest clock gate, beside the macro,
-# and delay buffers of threshold R make up the lead, each measured at both
-# corners.
-proc facing_gate_feed {facing_pins} {
+# the slow one. A lead taken from the clock input of the facing registers'
+# busiest gate came to 0.51 times, since the branch's own buffers of threshold
+# R outweighed the gate and leaf buffers that they were set against. Fed from
+# a net higher up the tree, the facing registers' side holds the tree's
+# buffers of threshold L and their wires, which scale 0.58 to 0.66 times, and
+# the branch's longer chain of threshold R scales 0.51 to 0.54 times, so the
+# fast lead rises towards the slow one. The feeds are the busiest gate's clock
+# net and the nets above it; each chain is measured at both corners.
+proc facing_gate_feeds {facing_pins} {
     set block [ord::get_db_block]
     set counts [dict create]
     foreach pin $facing_pins {
-        set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
-        for {set hop 0} {$hop < 20} {incr hop} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-                break
-            }
-            set net [[$driver findITerm A] getNet]
-        }
-        if {$driver ne ""} {
-            dict incr counts [$driver getName]
+        set gate [clock_gate_of $pin]
+        if {$gate ne ""} {
+            dict incr counts [$gate getName]
         }
     }
     set busiest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    return [[[$block findInst $busiest] findITerm CLK] getNet]
+    set net [[[$block findInst $busiest] findITerm CLK] getNet]
+    set feeds [list $net]
+    while {[llength $feeds] < $::macro_feed_levels} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend feeds $net
+    }
+    return $feeds
 }
 
-proc macro_leads {pin facing_pins slow_shift} {
+# the lead at each corner, and how far the farthest facing register lies
+# from the macro's clock
+proc macro_leads {pin facing_pins} {
     detailed_placement
     estimate_parasitics -placement
     set leads {}
     foreach corner {slow fast} {
-        set lead [expr {[mean_arrival $facing_pins $corner] - [arrival_at $pin $corner]}]
-        if {$corner eq "slow"} {
-            set lead [expr {$lead + $slow_shift}]
-        }
-        lappend leads $lead
+        set arrivals [lmap facing $facing_pins {arrival_at $facing $corner}]
+        set macro_arrival [arrival_at $pin $corner]
+        set lead [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_arrival}]
+        set apart [expr {max([tcl::mathfunc::max {*}$arrivals] - $macro_arrival, $macro_arrival - [tcl::mathfunc::min {*}$arrivals])}]
+        lappend leads [list $lead $apart]
     }
     return $leads
 }
 
-# the least distance of the two leads from the window's edges
+# the least distance of the leads from the window's edges, and of the
+# farthest facing register from the window's bound
 proc lead_margin {leads} {
     set margin 1000.0
-    foreach lead $leads {
-        set margin [expr {min($margin, $lead - $::macro_lead_window_min, $::macro_lead_window_max - $lead)}]
+    foreach entry $leads {
+        lassign $entry lead apart
+        set margin [expr {min($margin, $lead - $::macro_lead_window_min, $::macro_lead_window_max - $lead,
+            $::macro_window - $apart)}]
     }
     return $margin
 }
 
 # A chain is the branch buffer's master and those of the delay buffers ahead
-# of it. Each chain of the list is measured until one keeps both leads 5 ps
-# inside the window, and the best by margin is kept; one delay buffer moves
-# the lead by about 22 ps at the slow corner, so the chains mix sizes.
+# of it. The delay buffers stand beside the feed's driver, so the feed net
+# takes one pin and the wire to the macro hangs on the chain: a branch that
+# loaded the feed with that wire delayed the gate below it by 70 ps. Each feed
+# and chain is measured until one keeps the set margin, and the best by margin
+# is kept; one delay buffer moves the lead by 20 to 60 ps at the slow corner,
+# so the chains mix sizes.
 proc build_macro_chain {name iterm location feed chain} {
     global block dbu
-    lassign $location x y
     remove_branch $name $iterm
     set branch_net [clock_leaf $name $feed [lindex $chain 0] $location]
     $iterm connect $branch_net
+    set driver [net_driver $feed]
+    lassign [expr {$driver eq "" ? $location : [$driver getLocation]}] x y
     foreach master [lrange $chain 1 end] {
         insert_buffer -buffer_cell $master -load_pins [get_pins ${name}_buffer/A] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -403,38 +420,39 @@ proc build_macro_chain {name iterm location feed chain} {
     }
 }
 
-proc macro_branch {name iterm location feed facing_pins slow_shift} {
+proc macro_branch {name iterm location feeds facing_pins} {
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set best ""
-    foreach chain $::macro_branch_chains {
-        build_macro_chain $name $iterm $location $feed $chain
-        set leads [macro_leads $pin $facing_pins $slow_shift]
-        set margin [lead_margin $leads]
-        puts [format "%s from %s through {%s}: lead %.1f ps slow, %.1f ps fast" $pin [$feed getName] $chain {*}$leads]
-        if {$best eq "" || $margin > [lindex $best 0]} {
-            set best [list $margin $chain $leads]
+    foreach feed $feeds {
+        foreach chain $::macro_branch_chains {
+            build_macro_chain $name $iterm $location $feed $chain
+            set leads [macro_leads $pin $facing_pins]
+            set margin [lead_margin $leads]
+            puts [format "%s from %s through {%s}: lead %.1f ps slow (%.1f apart), %.1f ps fast (%.1f apart)" \
+                $pin [$feed getName] $chain {*}[concat {*}$leads]]
+            if {$best eq "" || $margin > [lindex $best 0]} {
+                set best [list $margin $feed $chain $leads]
+            }
+            if {$margin >= $::macro_lead_margin} {
+                break
+            }
         }
-        if {$margin >= 5.0} {
+        if {[lindex $best 0] >= $::macro_lead_margin} {
             break
         }
     }
-    if {[lindex $best 1] ne $chain} {
-        build_macro_chain $name $iterm $location $feed [lindex $best 1]
-        macro_leads $pin $facing_pins $slow_shift
-    }
-    puts [format "%s: chain {%s}, lead %.1f ps slow, %.1f ps fast" $pin [lindex $best 1] {*}[lindex $best 2]]
-    return [lindex $best 2]
+    lassign $best margin feed chain leads
+    build_macro_chain $name $iterm $location $feed $chain
+    macro_leads $pin $facing_pins
+    puts [format "%s: from %s through {%s}, lead %.1f ps slow (%.1f apart), %.1f ps fast (%.1f apart), margin %.1f" \
+        $pin [$feed getName] $chain {*}[concat {*}$leads] $margin]
+    return $leads
 }
 
-lassign [$macro_clock getAvgXY] found macro_x macro_y
-set macro_location [list [expr {round($macro_x)}] [expr {round($macro_y + ($macro_halo + 0.5) * $dbu)}]]
-set macro_feed [facing_gate_feed $facing_clock_pins]
-macro_branch macro_clock $macro_clock $macro_location $macro_feed $facing_clock_pins 0.0
-
 # The clock wires come out longer on the global routes than the estimate
-# takes them, the registers' more than the branches'. Each branch is chosen
-# again with its aim moved by the difference that the routes show.
-set groups [dict create registers $register_clock_pins facing $facing_clock_pins macro [list $macro_name/clk]]
+# takes them, the registers' more than the branches'. Each slice's branch is
+# chosen again with its aim moved by the difference that the routes show.
+set groups [dict create registers $register_clock_pins]
 foreach inst $slices {
     dict set groups [$inst getName] [list [$inst getName]/clk]
 }
@@ -448,8 +466,117 @@ foreach inst $slices {
     clock_branch [$inst getName]_clock $iterm $location [expr {$register_arrival - $slice_insertion \
         + [dict get $shifts registers] - [dict get $shifts [$inst getName]]}]
 }
-macro_branch macro_clock $macro_clock $macro_location $macro_feed $facing_clock_pins \
-    [expr {[dict get $shifts facing] - [dict get $shifts macro]}]
+# facing registers by clock gate
+# The tree builder balances the gates' branches only coarsely, and the
+# registers that take the macro's outputs came 44 ps after those that drive
+# its inputs, each group within 12 ps. Such a spread leaves no room for a lead
+# of 30 ps at the fast corner inside the 80 ps window at the slow one. The
+# earlier groups are delayed to the latest one's mean: delay buffers go in
+# front of a gate's clock pin, or of each register's own for registers with no
+# gate. This follows the slices' branches, which load the tree nets.
+proc clock_gate_of {pin} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+    for {set hop 0} {$hop < 20} {incr hop} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc facing_groups {facing_pins} {
+    set groups [dict create]
+    foreach pin $facing_pins {
+        set gate [clock_gate_of $pin]
+        dict lappend groups [expr {$gate eq "" ? "ungated" : [$gate getName]}] $pin
+    }
+    return $groups
+}
+
+# delay buffers in front of the load pins, one a pin at a time, of the
+# master whose delay is nearest the gap left
+proc delay_clock_pins {name load_pins group_pins target} {
+    global block dbu
+    set added 0
+    set index 0
+    while {$added < $::facing_most_delays} {
+        set gap [expr {$target - [mean_arrival $group_pins slow]}]
+        if {$gap <= $::facing_gate_tolerance} {
+            break
+        }
+        set master [lindex [lsort -real -index 1 [lmap entry $::facing_delay_masters {
+            list [lindex $entry 0] [expr {abs([lindex $entry 1] - $gap)}]
+        }]] 0 0]
+        set step {}
+        foreach pin $load_pins {
+            set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+            lassign [$iterm getAvgXY] found x y
+            set buffer_name ${name}_delay_$index
+            set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net]
+            lappend step [$block findInst [get_full_name $buffer]]
+            [$iterm getNet] setSigType CLOCK
+            incr index
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        incr added
+
+        # past the aim: the step's master that lands nearest it
+        if {[mean_arrival $group_pins slow] > $target + $::facing_gate_tolerance} {
+            set best ""
+            foreach entry $::facing_delay_masters {
+                foreach inst $step {
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $entry 0]]
+                }
+                estimate_parasitics -placement
+                set miss [expr {abs([mean_arrival $group_pins slow] - $target)}]
+                if {$best eq "" || $miss < [lindex $best 0]} {
+                    set best [list $miss [lindex $entry 0]]
+                }
+            }
+            foreach inst $step {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            }
+            detailed_placement
+            estimate_parasitics -placement
+            break
+        }
+    }
+    return $added
+}
+
+set facing_by_gate [facing_groups $facing_clock_pins]
+set group_means [dict map {gate pins} $facing_by_gate {mean_arrival $pins slow}]
+set latest_mean [tcl::mathfunc::max {*}[dict values $group_means]]
+set gate_index 0
+dict for {gate mean} $group_means {
+    set pins [dict get $facing_by_gate $gate]
+    if {$latest_mean - $mean > $facing_gate_tolerance} {
+        set load_pins [expr {$gate eq "ungated" ? $pins : [list $gate/CLK]}]
+        set added [delay_clock_pins facing_${gate_index} $load_pins $pins $latest_mean]
+        incr gate_index
+    } else {
+        set added 0
+    }
+    puts [format "facing registers under %s: %d, mean %.1f ps at the slow corner, %.1f ps with %d delays (aim %.1f)" \
+        $gate [llength $pins] $mean [mean_arrival $pins slow] $added $latest_mean]
+}
+
+# The macro's branch is chosen on the estimate. Aimed by the global routes'
+# shift, it came 19 ps off the routed lead, against 5 ps on the estimate; the
+# ECO stage trims it on the extracted wires.
+lassign [$macro_clock getAvgXY] found macro_x macro_y
+set macro_location [list [expr {round($macro_x)}] [expr {round($macro_y + ($macro_halo + 0.5) * $dbu)}]]
+set macro_feeds [facing_gate_feeds $facing_clock_pins]
+macro_branch macro_clock $macro_clock $macro_location $macro_feeds $facing_clock_pins
 
 global_connect
 detailed_placement
@@ -484,6 +611,11 @@ foreach corner {slow fast} {
     dict set macro_lead $corner $lead
     puts $clock_file [format "%s: macro clock %.1f ps, facing registers (%d) mean %.1f ps, lead %.1f ps (window %.0f to %.0f)" \
         $corner $macro_arrival [llength $facing_clock_pins] $facing_mean $lead $macro_lead_window_min $macro_lead_window_max]
+    dict for {gate pins} $facing_by_gate {
+        set arrivals [lmap pin $pins {arrival_at $pin $corner}]
+        puts $clock_file [format "%s: facing registers under %s (%d) %.1f to %.1f ps" $corner $gate [llength $pins] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
     set register_arrivals [lmap pin $register_clock_pins {arrival_at $pin $corner}]
     set latest [tcl::mathfunc::max {*}$register_arrivals]
     puts $clock_file [format "%s: top registers of clk (%d) mean %.1f ps, least %.1f ps, most %.1f ps" $corner \

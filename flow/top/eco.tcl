@@ -37,33 +37,7 @@ proc arrival_at {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# the registers that drive the macro's inputs and take its outputs, as the
-# tree step finds them
-proc facing_clock_pins {macro} {
-    set block [ord::get_db_block]
-    set inputs {}
-    set outputs {}
-    foreach iterm [$macro getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lappend inputs [$macro getName]/[[$iterm getMTerm] getName]
-        } else {
-            lappend outputs [$macro getName]/[[$iterm getMTerm] getName]
-        }
-    }
-    set pins {}
-    foreach cell [concat [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells] \
-            [get_fanout -from [get_pins $outputs] -endpoints_only -only_cells]] {
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-                && ![string match ICG* [[$inst getMaster] getName]]} {
-            lappend pins [$inst getName]/CLK
-        }
-    }
-    return [lsort -unique $pins]
-}
+source [file dirname [info script]]/facing.tcl
 
 # the least distance, over both corners, of the lead from the edges of its
 # window and of the farthest facing register from the 80 ps bound
@@ -105,12 +79,13 @@ proc trim_macro_clock {} {
             lappend delays [$inst getName]
         }
     }
-    set delays [lsort $delays]
+    set delays [concat [list macro_clock_buffer] [lsort $delays]]
     set mixes [list {}]
     foreach name $delays {
+        set masters [expr {$name eq "macro_clock_buffer" ? $::macro_trim_buffer_masters : $::macro_trim_masters}]
         set longer {}
         foreach mix $mixes {
-            foreach master $::macro_trim_masters {
+            foreach master $masters {
                 lappend longer [concat $mix [list $master]]
             }
         }
@@ -295,7 +270,10 @@ if {$eco_round} {
 
     # Drivers of the wires still over the slew limit get the next size up. A
     # repair_design here had buffered 8,995 nets, mostly long wires over the
-    # slices, and the route then began again from 164,697 violations.
+    # slices, and the route then began again from 164,697 violations. The
+    # limit is held 20 ps under the library's 320 ps while this runs, since
+    # a buffer of the timing repair came out 0.25 ps over it once extracted.
+    set_max_transition 300 [current_design]
     foreach round {1 2 3} {
         if {[upsize_slew_drivers] == 0} {
             break
@@ -307,6 +285,8 @@ if {$eco_round} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use [get_lib_cells $hold_delay_cells]
+    upsize_slew_drivers
+    set_max_transition 1000 [current_design]
 
     set standing {}
     foreach inst [$block getInsts] {

@@ -53,9 +53,9 @@ $(FLOW_TOP)/scan.inputs: $(FLOW_TOP)/2_floorplan.def $(TOP_STAGE_INPUTS) $(emory
 $(FLOW_TOP)/place.inputs: $(FLOW_TOP)/3_scan.def $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/place.tcl FORCE
 $(FLOW_TOP)/congestion.inputs: $(FLOW_TOP)/4_place.def $(emory_amc_SCRIPTS)/config.tcl \
 	$(emory_amc_SCRIPTS)/congestion.tcl FORCE
-$(FLOW_TOP)/cts.inputs: $(FLOW_TOP)/4_place.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/cts.tcl FORCE
+$(FLOW_TOP)/cts.inputs: $(FLOW_TOP)/4_place.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/cts.tcl $(emory_amc_SCRIPTS)/facing.tcl FORCE
 $(FLOW_TOP)/route.inputs: $(FLOW_TOP)/4_cts.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/route.tcl FORCE
-$(FLOW_TOP)/eco.inputs: $(FLOW_TOP)/5_route.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/eco.tcl FORCE
+$(FLOW_TOP)/eco.inputs: $(FLOW_TOP)/5_route.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/eco.tcl $(emory_amc_SCRIPTS)/facing.tcl FORCE
 $(FLOW_TOP)/gds.inputs: $(FLOW_TOP)/final.def $(emory_amc_BLOCK_GDS) $(emory_amc_SCRIPTS)/finish.py FORCE
 
 signoff/emory_amc_bumps.toml: $(FLOW_TOP)/reports/bumps.rpt $(emory_amc_SCRIPTS)/bumps.tcl
