@@ -109,6 +109,17 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 6,211
      - ``slice_signoff.rst``
+   * - amc_slice, sign-off run 8
+     - 50fd5dd
+     - 62c5e03
+     - SIGNOFF PASS
+     - +27.5 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - pass, two draws of windows
+     - 6,219
+     - ``slice_signoff.rst``
    * - emory_amc
      - d3c164e
      - 3a3b6e5
@@ -207,4 +218,26 @@ figures of the last whole sign-off run that was recorded.
      - 26
      - none but the 554 at the notch
      - 11,167
+     - ``top_signoff.rst``
+   * - emory_amc, sign-off run 2
+     - 50fd5dd
+     - a07745f
+     - sign-off, clock and constraint checks not ended
+     - +7.1 ps
+     - 0
+     - +14.8 ps
+     - 26
+     - fail, M4.W.3 at the slice's memory-grid vias
+     - 11,167
+     - ``top_signoff_run2.rst``
+   * - emory_amc
+     - 50fd5dd
+     - 51bf0c5
+     - routed, ECO, GDS
+     - +10.8 ps routed, +10.2 ps after the ECO round
+     - 0
+     - +20.0 ps
+     - 37
+     - none but the 554 at the notch
+     - 11,328
      - ``top_signoff.rst``

@@ -7,14 +7,66 @@ both corners for hold, with the 5% derates and the uncertainties of the constrai
 memories' typical-only model are estimates. The first pass (RTL 5baa33a, flows up to e2bc615) did not reach a
 routed top; the second pass (RTL 50fd5dd, flow 9e32adb and its ECO stage of d08ed23) did, and its sign-off run is
 recorded in ``top_signoff_run1.rst``. The third pass (flow a07745f) routed the top with no router violation, and
-its whole sign-off run is recorded in ``top_signoff_run2.rst``.
+its whole sign-off run is recorded in ``top_signoff_run2.rst``. The fourth pass (flow 51bf0c5) redrew the memory
+grids' vias at both levels and rebuilt the clock branch of the macro; its whole sign-off run is recorded in
+``top_signoff_run3.rst``.
 
 .. image:: emory_amc.png
    :width: 100%
 
-The picture is the routed top of flow a07745f: the four slices in the west leg with the M7 wires that cross them,
+The picture is the routed top of flow 51bf0c5: the four slices in the west leg with the M7 wires that cross them,
 the macro under the notch with the eight return-buffer memories above it, and the top's cells in the strip and the
 hub.
+
+Fourth pass
+-----------
+
+The stages ran with ``make final-top`` on the slice of run 8 (``slice_signoff.rst``), the RTL of commit 50fd5dd
+and the flow of commit 51bf0c5.
+
+==========================  ==========  ==========  =========  ========  ===========  =======
+Stage                       WNS         TNS         Hold       Overflow  Violations   Buffers
+==========================  ==========  ==========  =========  ========  ===========  =======
+placed                      -56.4 ps    -0.61 ns    +6.4 ps                           32,094
+clock tree                  -136.6 ps   -7.01 ns    +6.4 ps                           32,124
+routed, extracted           +10.8 ps    0           +7.6 ps    37        0 + 554      35,342
+ECO round                   +10.2 ps    0           +20.0 ps             0 + 554      35,784
+==========================  ==========  ==========  =========  ========  ===========  =======
+
+The clock tree's figures are those of the port paths on estimated wires, whose budgets follow the tree and which
+the route stage repairs. The ECO round left no slew, load or fanout violation (one pin had been 0.25 ps over the
+320 ps slew limit once extracted, so the ECO now holds the limit 20 ps lower while it sizes drivers).
+
+The memory grids' M4-M5 vias at both levels now have a 72 nm M4 pad inside the memories' 96 nm supply bars
+(``flow/power_vias.tcl``); the 96 nm pads were an even multiple of M4's minimum width (M4.W.3, run 2).
+
+The macro's clock window was missed in run 2 because the facing registers spread over 57 ps at SS. Grouped by
+clock gate on the routed top of a07745f, the 603 registers that drive the macro's inputs came at 437 to 448 ps
+and the 512 that take its outputs at 480 to 493 ps: each gate's group was tight, and the tree builder had set the
+two gates 44 ps apart. The tree step now delays the earlier groups to the latest one's mean after the slices'
+branches are built, with delay buffers in front of the gate's clock pin (two for the command port's gate, one
+each for the five registers with no gate).
+
+The lead itself scaled 0.51 times from SS to FF when the branch was fed at the busiest gate's clock input, since
+the branch's buffers of threshold R then outweighed the gate and leaf buffers against which they were set. The
+branch is now fed from the tree nets above that gate and measured over each feed and chain of delay buffers, with
+the chain's buffers standing beside the feed's driver: a chain at the macro had hung its wire on the feed net and
+delayed the gate below it by 70 ps. The chain is chosen on the estimate by its margin against the lead window and
+the 80 ps bound at both corners; aimed by the shift that the global routes show, it had come 19 ps off the routed
+lead, and on the estimate 5 ps. The ECO stage then chooses the masters of the branch buffer and the chain from 72
+mixes on the extracted wires.
+
+=====================================  ===================  ===================
+Figure (flow 51bf0c5)                  SS                   FF
+=====================================  ===================  ===================
+facing registers, tree step            434.5-465.8 ps       259.5-286.1 ps
+macro clock lead, tree step            43.6 ps              38.0 ps
+macro clock lead, ECO stage            42.9 ps              44.8 ps
+farthest facing register, ECO stage    62.1 ps              58.9 ps
+latest register, slices included       477.8 ps             302.2 ps
+=====================================  ===================  ===================
+
+The ECO stage's figures are on the flow's own extraction; ``own_checks.rst`` gives them on sign-off's.
 
 Third pass
 ----------
