@@ -171,16 +171,12 @@ set clock_branch_strip_gap 2.0
 set macro_lead_window_min 30.0
 set macro_lead_window_max 60.0
 set macro_window 80.0
-# masters that the ECO stage may give the macro branch's buffer and its
-# delay buffers
-set macro_trim_buffer_masters {}
-foreach master {BUFx2_R BUFx3_R BUFx4_R BUFx5_R BUFx6f_R BUFx2_L BUFx3_L BUFx4_L BUFx6f_L} {
-    lappend macro_trim_buffer_masters [regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}]
-}
-set macro_trim_masters {}
-foreach master {BUFx2_L BUFx2_R HB1xp67_L HB1xp67_R HB2xp67_R HB4xp67_R BUFx3_R BUFx4_R} {
-    lappend macro_trim_masters [regsub {_(R|L|SL)$} $master {_ASAP7_75t_\1}]
-}
+# thresholds that the ECO stage may give the macro branch's buffer and its
+# delay buffers; a threshold swap keeps the cell's outline and pins, so the
+# branch's routed wires stand. In the top's sign-off run 3 the stage had
+# chosen other sizes, the router wired the branch again after the choice, and
+# the lead came out 25 ps shorter at SS than chosen.
+set macro_trim_thresholds {R L SL}
 set cts_setup_margin 20
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set hold_margin 5

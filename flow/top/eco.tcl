@@ -55,17 +55,63 @@ proc window_margin {macro_pin facing} {
     return $margin
 }
 
-# every mix of masters for the branch's delay buffers is timed, and the one
-# with the widest margin stays
-proc trim_macro_clock {} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $::macro_master} {
-            set macro $inst
+# a master's outline, obstructions and pin shapes; two masters with the same
+# footprint can be swapped on a routed database without new wires
+set footprints [dict create]
+proc box_layer {box} {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+        set via [$box getTechVia]
+        return [expr {$via eq "NULL" ? "-" : [$via getName]}]
+    }
+    return [$layer getName]
+}
+proc footprint {name} {
+    if {[dict exists $::footprints $name]} {
+        return [dict get $::footprints $name]
+    }
+    set master [[ord::get_db] findMaster $name]
+    set shapes {}
+    # obstructions on the threshold implant layers differ between thresholds
+    # and mean nothing to the router
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+            continue
+        }
+        lappend shapes [list OBS [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
     }
-    set macro_pin [$macro getName]/clk
+    set key [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+    dict set ::footprints $name $key
+    return $key
+}
+
+# the masters of the same cell at the thresholds that the trim may use,
+# each with the footprint of the given master
+proc threshold_variants {name} {
+    set variants [list $name]
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem]} {
+        foreach threshold $::macro_trim_thresholds {
+            set other $stem$threshold
+            if {$other ne $name && [[ord::get_db] findMaster $other] ne "NULL"
+                    && [footprint $other] eq [footprint $name]} {
+                lappend variants $other
+            }
+        }
+    }
+    return $variants
+}
+
+# the clock arrivals at the registers that face the macro: mean, least and
+# most at each corner
+proc facing_arrivals {macro} {
     set pins [facing_clock_pins $macro]
     set facing [dict create]
     foreach corner {slow fast} {
@@ -73,6 +119,26 @@ proc trim_macro_clock {} {
         dict set facing $corner [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
+    return $facing
+}
+
+proc macro_instance {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::macro_master} {
+            return $inst
+        }
+    }
+    error "no instance of $::macro_master"
+}
+
+# every mix of thresholds for the branch's buffer and delay buffers is timed,
+# and the one with the widest margin stays; sizes stay, so the wires do
+proc trim_macro_clock {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set macro [macro_instance]
+    set macro_pin [$macro getName]/clk
+    set facing [facing_arrivals $macro]
     set delays {}
     foreach inst [$block getInsts] {
         if {[string match macro_clock_delay* [$inst getName]]} {
@@ -82,10 +148,9 @@ proc trim_macro_clock {} {
     set delays [concat [list macro_clock_buffer] [lsort $delays]]
     set mixes [list {}]
     foreach name $delays {
-        set masters [expr {$name eq "macro_clock_buffer" ? $::macro_trim_buffer_masters : $::macro_trim_masters}]
         set longer {}
         foreach mix $mixes {
-            foreach master $masters {
+            foreach master [threshold_variants [[[$block findInst $name] getMaster] getName]] {
                 lappend longer [concat $mix [list $master]]
             }
         }
@@ -263,9 +328,9 @@ if {$eco_round} {
     global_connect
     puts "buffers added at input ports: $port_buffers"
 
-    # The macro's clock lead is set on the extracted wires by the masters of
-    # its branch's delay buffers. The tree step aims it on estimated wires,
-    # and the routed top came out 20 ps early at the slow corner.
+    # The macro's clock lead is set on the extracted wires by the thresholds
+    # of its branch's buffers. The tree step aims it on estimated wires, and
+    # the routed top came out 20 ps early at the slow corner.
     trim_macro_clock
 
     # Drivers of the wires still over the slew limit get the next size up. A
@@ -291,7 +356,7 @@ if {$eco_round} {
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]
-                && [lindex [dict get $places [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+                && [footprint [lindex [dict get $places [$inst getName]] 0]] eq [footprint [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend standing $inst
         }
@@ -303,8 +368,12 @@ if {$eco_round} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            continue
+        # a cell that kept its footprint and its place keeps its wires
+        if {[dict exists $places $name]} {
+            lassign [dict get $places $name] master x y
+            if {[list $x $y] eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+                continue
+            }
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -350,4 +419,14 @@ puts $figures_file "eco_round $eco_round"
 puts $figures_file "routed_wns_ps [format %.1f $setup_before]"
 puts $figures_file "routed_hold_wns_ps [format %.1f $hold_before]"
 puts $figures_file "routed_limit_violations $limits_before"
+# the macro's clock window on the final wires
+set macro_pin [[macro_instance] getName]/clk
+set final_margin [window_margin $macro_pin [facing_arrivals [macro_instance]]]
+dict for {corner figures} $macro_leads {
+    lassign $figures lead apart
+    puts [format "final macro clock, %s: lead %.1f ps, farthest facing register %.1f ps" $corner $lead $apart]
+    puts $figures_file [format "macro_lead_%s_ps %.1f" $corner $lead]
+    puts $figures_file [format "macro_farthest_%s_ps %.1f" $corner $apart]
+}
+puts $figures_file [format "macro_window_margin_ps %.1f" $final_margin]
 close $figures_file
