@@ -241,3 +241,25 @@ figures of the last whole sign-off run that was recorded.
      - none but the 554 at the notch
      - 11,328
      - ``top_signoff.rst``
+   * - emory_amc, sign-off run 3
+     - 50fd5dd
+     - 51bf0c5
+     - sign-off, stopped after 115 minutes
+     - +5.1 ps
+     - 0
+     - +19.8 ps
+     - 37
+     - not reached
+     - 11,328
+     - ``top_signoff_run3.rst``
+   * - emory_amc
+     - 50fd5dd
+     - 5aa0433
+     - routed, ECO, GDS
+     - +10.8 ps routed, +10.1 ps after the ECO round
+     - 0
+     - +20.0 ps
+     - 37
+     - none but the 554 at the notch
+     - 11,328
+     - ``top_signoff.rst``

@@ -69,6 +69,9 @@ slice, routed netlist of flow 62c5e03  pass, exit 0                    chains of
 top, routed and repaired netlist       pass, exit 0                    chains as in the row above; 600 of 600 bits
 (``final.v`` of flow 51bf0c5) with                                     on every chain; macro pins right in all 9,025
 the slice of flow 62c5e03                                              checks
+top, routed and repaired netlist       pass, exit 0                    chains as in the row above; 600 of 600 bits
+(``final.v`` of flow 5aa0433) with                                     on every chain; macro pins right in all 9,025
+the slice of flow 62c5e03                                              checks
 top, before its placement existed      fail, not run                   ``build/flow/emory_amc/4_place.v does not
                                                                        exist: the emory_amc flow has not reached
                                                                        placement``

@@ -59,6 +59,52 @@ typical corner (``TT``, 0.70 V), because the configuration names no other.
 Results
 -------
 
+The checks ran on the outputs of the top's sign-off run 4 (routed top of flow 5aa0433, ``runs/top_signoff_run4.rst``)
+and on the slice's routed netlist and parasitics of flow 62c5e03 (the layout of slice run 8), taken from
+``signoff run signoff/amc_slice.toml --only parasitics --out build/signoff/amc_slice``, each target as
+``make TARGET`` while the run went on. The timing sessions read 221,421 leaf instances, 34,593 in each slice, and
+found 114 drivers without parasitics.
+
+=============================  ================================  ================================
+Item                           SS                                FF
+=============================  ================================  ================================
+macro clock lead               48.2 ps                           44.1 ps
+macro clock window             macro 407.9 ps, registers 444.5   macro 239.6 ps, registers 266.6
+                               to 475.1 ps, 67.2 ps at most      to 297.5 ps, 58.0 ps at most
+insertion ``clk``              475.1 ps, 56,847 registers        297.5 ps
+insertion ``ring_clk``         232.4 ps, 679 registers           139.3 ps
+``func`` setup                 WNS +28.74 ps                     WNS +210.41 ps
+``func`` hold                  WNS +25.68 ps                     WNS +1.19 ps
+``func`` macro inputs          setup +142.61 ps, hold            setup +443.42 ps, hold
+(605 of 605 pins timed)        +118.81 ps                        +51.21 ps
+``func`` macro outputs         setup +202.88 ps, hold            setup +447.17 ps, hold
+(514 of 514 pins timed)        +137.63 ps                        +156.10 ps
+``shift`` setup                WNS +4,671.09 ps                  WNS +5,342.25 ps
+``shift`` hold                 WNS +25.68 ps                     WNS +1.19 ps
+=============================  ================================  ================================
+
+``vt-mix`` passed: SLVT is 1.9% of the slice's 34,593 cells and 6.3% of the top's 83,016 (5,240 SLVT, 5,781 LVT,
+71,995 RVT). The same clock-window figures came from a ``signoff run --only parasitics`` of this layout made
+before run 4, whose extraction differs from run 4's only in its date line.
+
+The worst flat hold, +1.19 ps at FF, is from the port ``scan_in[16]`` to the scan input of a ring counter
+register, where the constraints give the port the clock tree's mean latency; every hold path inside the hub and
+the slices has more. It meets, but it is thin.
+
+Results of the fourth pass
+--------------------------
+
+The checks ran on the outputs of the top's stopped sign-off run 3 (routed top of flow 51bf0c5,
+``runs/top_signoff_run3.rst``), with the slice's files as above. Flat timing passed every item (``func`` setup
++31.89 ps at SS, hold +1.47 ps at FF; the macro's inputs and outputs met at both corners), the insertion delay was
+478.4 ps at SS and 300.3 ps at FF, and SLVT was 1.9% and 6.3%. The macro's clock lead failed at both corners,
+18.2 ps at SS and 24.3 ps at FF (30 to 60), with the farthest facing register 37.2 ps and 38.4 ps after the macro:
+the ECO stage had given the branch new sizes and its wires were drawn again (``top_signoff.rst``, fifth pass).
+``macro-ir`` could not run, since the run was stopped before its ``VSS`` solve.
+
+Results of the third pass
+-------------------------
+
 The checks ran on the outputs of the top's sign-off run 2 (routed top of flow a07745f, ``runs/top_signoff_run2.rst``)
 and of the slice's run 7, each target as ``make TARGET``. The timing sessions read 219,223 leaf instances, 34,327
 in each slice, and found 114 drivers without parasitics.

@@ -8,15 +8,53 @@ memories' typical-only model are estimates. The first pass (RTL 5baa33a, flows u
 routed top; the second pass (RTL 50fd5dd, flow 9e32adb and its ECO stage of d08ed23) did, and its sign-off run is
 recorded in ``top_signoff_run1.rst``. The third pass (flow a07745f) routed the top with no router violation, and
 its whole sign-off run is recorded in ``top_signoff_run2.rst``. The fourth pass (flow 51bf0c5) redrew the memory
-grids' vias at both levels and rebuilt the clock branch of the macro; its whole sign-off run is recorded in
-``top_signoff_run3.rst``.
+grids' vias at both levels and rebuilt the clock branch of the macro; its whole sign-off run was stopped when the
+macro's clock lead came out short (``top_signoff_run3.rst``). The fifth pass (flow 5aa0433) changed only the ECO
+stage's trim of that branch; its whole sign-off run is recorded in ``top_signoff_run4.rst``.
 
 .. image:: emory_amc.png
    :width: 100%
 
-The picture is the routed top of flow 51bf0c5: the four slices in the west leg with the M7 wires that cross them,
+The picture is the routed top of flow 5aa0433: the four slices in the west leg with the M7 wires that cross them,
 the macro under the notch with the eight return-buffer memories above it, and the top's cells in the strip and the
 hub.
+
+Fifth pass
+----------
+
+The stages ran with ``make final-top`` on the slice of run 8, the RTL of commit 50fd5dd and the flow of commit
+5aa0433. Every stage up to routing gave the same files as the fourth pass (same DEF of the routed top), so only the
+ECO stage differs.
+
+In the fourth pass the ECO stage had set the macro's clock lead by giving the branch's two buffers new sizes, on
+the route stage's wires. A new size has other pins, so the stage then took the branch's wires off and the router
+drew them again, longer and with more vias, and sign-off's extraction put the lead at 18.2 ps (SS) and 24.3 ps
+(FF) where 42.9 ps and 44.8 ps had been chosen (``top_signoff_run3.rst``). The stage now trims the branch by
+threshold only (R, L or SL of the same cell, which have the same outline and pins), and a cell that keeps its
+footprint and its place keeps its wires through the stage's routing. Of the nine mixes, the tree step's own
+``BUFx4_ASAP7_75t_R`` for both buffers had the widest margin, so the branch is as the tree step left it. The stage
+also reports the lead again on its own extraction of the final wires.
+
+==========================  ==========  ==========  =========  ===========  =======
+Stage (flow 5aa0433)        WNS         TNS         Hold       Violations   Buffers
+==========================  ==========  ==========  =========  ===========  =======
+routed, extracted           +10.8 ps    0           +7.6 ps    0 + 554      35,342
+ECO round                   +10.1 ps    0           +20.0 ps   0 + 554      35,784
+==========================  ==========  ==========  =========  ===========  =======
+
+=========================================  ===================  ===================
+Macro clock (flow 5aa0433)                 SS                   FF
+=========================================  ===================  ===================
+lead, ECO stage on the route's wires       50.6 ps              44.8 ps
+lead, ECO stage on the final wires         50.6 ps              44.8 ps
+farthest facing register, final wires      69.7 ps              58.9 ps
+lead, sign-off's extraction                48.2 ps              44.1 ps
+farthest facing register, sign-off's       67.2 ps              58.0 ps
+=========================================  ===================  ===================
+
+The last two rows are the project's ``clock-window`` check on the parasitics of a
+``signoff run --only parasitics`` of this layout (``own_checks.rst``); the window is 30 to 60 ps for the lead and
+80 ps for the farthest register.
 
 Fourth pass
 -----------
