@@ -263,3 +263,14 @@ figures of the last whole sign-off run that was recorded.
      - none but the 554 at the notch
      - 11,328
      - ``top_signoff.rst``
+   * - emory_amc, sign-off run 4
+     - 50fd5dd
+     - 5aa0433
+     - sign-off; every check that reported passed, routing in its own run
+     - +7.1 ps
+     - 0
+     - +19.8 ps
+     - 37
+     - pass
+     - 11,328
+     - ``top_signoff_run4.rst``

@@ -84,7 +84,8 @@ insertion ``ring_clk``         232.4 ps, 679 registers           139.3 ps
 =============================  ================================  ================================
 
 ``vt-mix`` passed: SLVT is 1.9% of the slice's 34,593 cells and 6.3% of the top's 83,016 (5,240 SLVT, 5,781 LVT,
-71,995 RVT). The same clock-window figures came from a ``signoff run --only parasitics`` of this layout made
+71,995 RVT). ``macro-ir`` passed on the run's solves (0.7 V): 1.61 mV (0.230%) at ``u_phy``'s
+``VDD`` and 10.48 mV (1.498%) at its ``VSS``, at most 2.5%. The same clock-window figures came from a ``signoff run --only parasitics`` of this layout made
 before run 4, whose extraction differs from run 4's only in its date line.
 
 The worst flat hold, +1.19 ps at FF, is from the port ``scan_in[16]`` to the scan input of a ring counter
