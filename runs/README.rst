@@ -266,7 +266,7 @@ figures of the last whole sign-off run that was recorded.
    * - emory_amc, sign-off run 4
      - 50fd5dd
      - 5aa0433
-     - sign-off; every check that reported passed, routing in its own run
+     - sign-off, FAIL on levels alone (no slice run here)
      - +7.1 ps
      - 0
      - +19.8 ps

@@ -16,3 +16,21 @@ amc_slice,setup_slack_ns,0.027547
 amc_slice,synth_cells,25369
 amc_slice,timed_endpoints,47842
 amc_slice,wire_length_um,295616
+emory_amc,bench_burst_rate,1
+emory_amc,bench_cycles,3758
+emory_amc,bench_power_from_ns,371
+emory_amc,bench_power_to_ns,2371
+emory_amc,bench_read_latency,6
+emory_amc,cell_area_um2,11044.5
+emory_amc,core_area_um2,177703
+emory_amc,die_area_um2,179640
+emory_amc,excepted_endpoints,2568
+emory_amc,exceptions,10
+emory_amc,hold_slack_ns,0.019822
+emory_amc,max_delays_ns,16
+emory_amc,period_ns,1
+emory_amc,power_mw,148.646
+emory_amc,setup_slack_ns,0.007069
+emory_amc,synth_cells,29953
+emory_amc,timed_endpoints,63105
+emory_amc,wire_length_um,1.83171e+06

@@ -40,16 +40,27 @@ Lines of its log, with some notes left out::
     PASS  ir           2 of 2 items passed, 11434 s
             note: static, with ideal supplies: VDD at the 666 points of power.sources; VSS at the 873 points
                   of power.sources
-
-When this record was written, 193 minutes into the run, routing, levels, goals, faults and record had not reported:
-the run held its routing tiles and its ``VSS`` solve back while the constraints audit ran, one mode at a time on
-one core (``func`` from minute 89 to 135, ``shift`` from 135 to 182), so the run has no verdict yet. A run of
-``--only routing`` with its own output folder (``--out build/signoff/top_routing``), started alongside at minute
-147, passed in 29 minutes::
-
-    PASS  routing      6 of 6 items passed, 1761 s
+    PASS  routing      6 of 6 items passed, 12240 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    figures: wire_length_um=1.8317e+06
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail amc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL emory_amc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+The run took 208 minutes. It held its routing tiles and its ``VSS`` solve back while the constraints audit ran, one
+mode at a time on one core (``func`` from minute 89 to 135, ``shift`` from 135 to 182). A run of ``--only
+routing`` with its own output folder (``--out build/signoff/top_routing``), started alongside at minute 147, had
+passed in 29 minutes with the same figures.
+
+The one failure is ``levels``: it wants the slice's own whole run, saying PASS on the same GDS, under
+``build/signoff/amc_slice``. The slice's run 8 (PASS, flow 62c5e03) was made on an earlier machine, and this
+machine's ``build/signoff/amc_slice`` held only a ``--only parasitics`` run of the slice, made for the flat
+timing check. The slice's layout here was rebuilt from the same commit (34,593 cells, as in run 8), but no whole
+run of the slice has judged it on this machine, so the top is not signed off. The next step is the slice's whole
+run, then the top's (``make signoff`` runs them in that order).
 
 Timing
 ------
@@ -76,7 +87,7 @@ as run 2; the macro's pins read 1.61 mV (0.230%) and 10.48 mV (1.498%) (``macro-
 Findings
 --------
 
-Every check that reported passed. LVS traced every net with no short or open, the parasitics check found every
+Every check but ``levels`` passed. LVS traced every net with no short or open, the parasitics check found every
 loaded net extracted, and the DRC sample of 360 windows found no marker in a judged rule; the M4.W.3 markers of
 run 2 at the slice's memory-grid vias are gone (slice flow 62c5e03, top flow 5f496c2). The routing check ran the
 router's rule check over the die in strips and traced every net: no open, short or marker on a judged rule, and
@@ -90,8 +101,7 @@ lead is 48.2 ps at SS and 44.1 ps at FF, the farthest facing register 67.2 ps an
 Not run or not judged
 ---------------------
 
-- routing, levels, goals, faults and record had not reported in the run itself when this record was written (see
-  above); routing passed in its own ``--only`` run on the same layout.
+- ``levels`` failed for want of the slice's own whole run on this machine (above).
 - The DRC sample covers 360 of 1,800 windows, and the kit has no antenna rules. The deck's 15 rules that stock
   blocks also break (475,763 markers) are not judged.
 - LVS traces the GDS's metal and vias to the cells' pins (the kit has no LVS deck), and takes the memories, the
