@@ -20,6 +20,8 @@ include model/model.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT ?= build/ci
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_LEVELS := amc_slice emory_amc
 
 .PHONY: help ci ci-function ci-early-slice ci-early-top signoff
 
@@ -56,27 +58,43 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level is built to GDS, the slice first since the top reads its views,
-# then each level is signed off in a whole run of its own and the own checks
-# run on their outputs. A level whose build fails is still run, so that its
-# missing files fail there; the last lines are the verdicts.
-SIGNOFF_LEVELS := amc_slice emory_amc
+# Every level is built to GDS, the slice first since the top reads its views;
+# the slice's whole sign-off run goes on while the top is built, the checks of
+# the built layouts (scan flush, four-state start-up, floorplan and scan check)
+# while the top's whole run goes on, and the own checks of the sign-off outputs
+# last. A level whose build fails is still run, so that its missing files fail
+# there; the last lines are the verdicts.
+SIGNOFF_SLICE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 12
+
+define signoff_level
+$(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$(1).log | tail -1 | grep . > $(SIGNOFF_OUT)/$(1).verdict \
+	|| echo "SIGNOFF FAIL $(1): no verdict in $(SIGNOFF_OUT)/$(1).log" > $(SIGNOFF_OUT)/$(1).verdict
+endef
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/verdicts.txt; status=0; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/verdicts.txt $(SIGNOFF_OUT)/*.verdict; status=0; \
+	echo "== build amc_slice"; \
 	$(MAKE) --no-print-directory final-slice || { status=1; echo "FAIL build amc_slice" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
+	echo "== sign-off amc_slice, beside the top's build"; \
+	( $(call signoff_level,amc_slice,$(SIGNOFF_SLICE_CORES)) ) & slice_run=$$!; \
+	echo "== build emory_amc"; \
 	$(MAKE) --no-print-directory final-top || { status=1; echo "FAIL build emory_amc" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
-	for level in $(SIGNOFF_LEVELS); do \
-		echo "== sign-off $$level"; \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level \
-			> $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
-		grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$$level.log | tail -1 | grep . >> $(SIGNOFF_OUT)/verdicts.txt \
-			|| { status=1; echo "SIGNOFF FAIL $$level: no verdict in $(SIGNOFF_OUT)/$$level.log" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
-	done; \
+	wait $$slice_run; cat $(SIGNOFF_OUT)/amc_slice.verdict >> $(SIGNOFF_OUT)/verdicts.txt; \
+	echo "== checks of the built layouts, beside the top's sign-off"; \
+	$(MAKE) --no-print-directory layout-checks > $(SIGNOFF_OUT)/layout_checks.log 2>&1 & checks_run=$$!; \
+	echo "== sign-off emory_amc"; \
+	$(call signoff_level,emory_amc,$(SIGNOFF_TOP_CORES)); \
+	cat $(SIGNOFF_OUT)/emory_amc.verdict >> $(SIGNOFF_OUT)/verdicts.txt; \
+	wait $$checks_run || status=1; \
+	sed -n '/^layout checks:/,$$p' $(SIGNOFF_OUT)/layout_checks.log | grep -E '^(PASS|FAIL) ' >> $(SIGNOFF_OUT)/verdicts.txt \
+		|| { status=1; echo "FAIL layout checks: no result in $(SIGNOFF_OUT)/layout_checks.log" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
+	echo "== own checks of the sign-off outputs"; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 || status=1; \
 	sed -n '/^own checks:/,$$p' $(SIGNOFF_OUT)/own_checks.log | grep -E '^(PASS|FAIL) ' >> $(SIGNOFF_OUT)/verdicts.txt \
 		|| { status=1; echo "FAIL own checks: no result in $(SIGNOFF_OUT)/own_checks.log" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
-	grep -q '^SIGNOFF PASS ' $(SIGNOFF_OUT)/verdicts.txt || status=1; \
-	if grep -qE '^(FAIL|SIGNOFF (FAIL|PARTIAL))' $(SIGNOFF_OUT)/verdicts.txt; then status=1; fi; \
+	test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_OUT)/verdicts.txt) -eq $(words $(SIGNOFF_LEVELS)) || status=1; \
+	if grep -qE '^(FAIL|SIGNOFF (FAIL|PARTIAL|OPEN|ERROR))' $(SIGNOFF_OUT)/verdicts.txt; then status=1; fi; \
 	echo "verdicts:"; cat $(SIGNOFF_OUT)/verdicts.txt; \
 	exit $$status

@@ -136,3 +136,17 @@ own-checks:
 			| grep . || { echo "FAIL $$check: no result"; status=1; }; \
 	done; \
 	exit $$status
+
+# the checks of the built layouts that need no sign-off output: scan flush of
+# every chain at both levels, four-state start-up, and the floorplan and scan
+# check of both placed levels; each runs and the last lines give each result
+LAYOUT_CHECKS := scan-slice scan-top fourstate ci-floorplan-check floorplan-check-top
+
+.PHONY: layout-checks
+layout-checks:
+	@mkdir -p $(OWN_CHECKS_OUT); status=0; echo "layout checks:"; \
+	for check in $(LAYOUT_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_OUT)/$$check.log 2>&1; then echo "PASS $$check: exit 0"; \
+		else echo "FAIL $$check: exit $$?, see $(OWN_CHECKS_OUT)/$$check.log"; status=1; fi; \
+	done; \
+	exit $$status
