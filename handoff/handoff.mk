@@ -171,6 +171,5 @@ handoff-faults: handoff-faults-setup handoff-faults-views
 		$(HANDOFF_FAULTS_OUT)/pin_in_notch.lef $(FLOW_TOP)/final.def $(HANDOFF_FAULTS_OUT)/pin_in_notch_out.lef)
 	$(call handoff_fault,spef_level,parasitics:,$(MAKE) --no-print-directory handoff-parasitics \
 		HANDOFF_OUT=$(HANDOFF_FAULTS_OUT)/out SIGNOFF_OUT=$(HANDOFF_FAULTS_OUT)/signoff)
-	@cat $(HANDOFF_FAULTS_OUT)/results
 	@echo "$$(grep -c '^CAUGHT' $(HANDOFF_FAULTS_OUT)/results) of $(words $(HANDOFF_FAULTS)) faults caught"
 	@test $$(grep -c '^CAUGHT' $(HANDOFF_FAULTS_OUT)/results) -eq $(words $(HANDOFF_FAULTS))

@@ -49,26 +49,36 @@ read_spef $spef_file
 # A SPEF that misses nets only warns, so the drivers left bare are counted.
 # Outputs that drive nothing (tie cells and unused adder outputs) have no
 # wire to extract, and only a bare driver with a load fails.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "no count in the parasitic annotation report"
-}
-set bare [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} $annotation]
-if {[llength $bare] != 2 * $unannotated} {
-    error "[expr {[llength $bare] / 2}] of $unannotated bare drivers listed in the annotation report"
-}
-set loaded {}
-foreach {line pin} $bare {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
-    if {[llength $loads] > 0} {
-        lappend loaded $pin
+proc bare_drivers {} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation \
+            -> count listed partial]} {
+        error "no count in the parasitic annotation report"
     }
+    set drivers [regexp -all -inline {\S+} $listed]
+    if {[llength $drivers] != $count} {
+        error "[llength $drivers] of $count bare drivers listed in the annotation report"
+    }
+    set loaded 0
+    foreach driver $drivers {
+        set pin [get_pins -quiet $driver]
+        set net [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $driver]]}]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+            incr loaded
+        }
+    }
+    return [list $count $loaded $partial]
 }
-if {[llength $loaded] > 0 || $partial > 0} {
-    puts "FAIL parasitics $corner: [llength $loaded] loaded drivers without parasitics, $partial partly annotated"
-    error "drivers with loads and no parasitics from $spef_file: $loaded ($partial partly annotated)"
+if {[catch {bare_drivers} result]} {
+    puts "FAIL parasitics $corner: could not run, $result"
+    exit 1
+}
+lassign $result unannotated loaded partial
+if {$loaded > 0 || $partial > 0} {
+    puts "FAIL parasitics $corner: $loaded of $unannotated drivers without parasitics are loaded, $partial partly\
+        annotated, from $spef_file"
+    exit 1
 }
 puts "PASS parasitics $corner: $unannotated drivers without parasitics, none loaded, from $spef_file"
 
