@@ -89,7 +89,7 @@ lines = [
     "Emory-AMC hand-off",
     "==================",
     "",
-    f"Written by ``make handoff`` at commit {commit} (tree {tree}) on {time}, from the flow outputs in",
+    f"Written at commit {commit} (tree {tree}) on {time}, from the flow outputs in",
     f"``{flow_out}`` and the sign-off runs in ``{signoff_out}``.",
     "",
     "Sign-off runs",
