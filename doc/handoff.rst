@@ -72,10 +72,10 @@ parasitics of its sign-off run at that corner, which the hand-off also carries. 
 load has no parasitics. Six drivers have none, and none of them has a load (four tie cells and two unused adder
 outputs).
 
-The abstract closes every layer that the top uses, M1 to M9, over the outline. A LEF macro is a rectangle, so
-``SIZE`` is the 599.4 x 299.7 um bounding box, but the obstructions are cut back to the L, and the notch for the
-neighbouring router is free on every layer. Every pin lies within the L. The chip's floorplan must still allow the
-router's cells inside the macro's box.
+The abstract closes every layer that the top's layout holds, M1 to M9 among them, over the outline. A LEF macro is a
+rectangle, so ``SIZE`` is the 599.4 x 299.7 um bounding box, but the obstructions are cut back to the L, and the
+notch for the neighbouring router is free on every layer. Every pin lies within the L. The chip's floorplan must
+still allow the router's cells inside the macro's box.
 
 ``write_timing_model`` leaves out path exceptions that use ``-through`` or ``-to``, so the clock crossings' bounds
 are not in the model and its arcs between the two clocks are tighter than the constraints ask.
