@@ -31,7 +31,7 @@ amc_slice_FAULTS := link_pin_south link_pin_west spine_pin_north memory_rotated 
 	chain_cut chains_unbalanced chain_outputs_swapped non_scan_flop scan_enable_open chain_end_synchronizer \
 	utilization_setting routing_layer_setting routing_layer_script
 emory_amc_FAULTS := outline_box cell_in_notch slice_turned channel_wide macro_lifted link_out_of_order \
-	notch_link_north ring_in_east cell_in_keepout routing_layer_setting
+	notch_link_north notch_pin_on_edge ring_in_east cell_in_keepout routing_layer_setting
 fault_results = $(foreach fault,$($(1)_FAULTS),$(CHECKS_OUT)/faults/$(1)/$(fault)/result)
 
 floorplan-check-faults: $(call fault_results,amc_slice)

@@ -677,6 +677,7 @@ if {$level eq "amc_slice"} {
         set notch_pins 0
         set notch_span {}
         set misplaced {}
+        set setback [expr {round([setting notch_pin_setback] * $dbu)}]
         foreach bterm [$block getBTerms] {
             if {![regexp {^(req|rsp)(\d)_} [$bterm getName] -> kind slice]} {
                 continue
@@ -686,7 +687,7 @@ if {$level eq "amc_slice"} {
             if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
                 lappend misplaced "$name unplaced"
             } elseif {$kind eq "rsp" && $slice == 3} {
-                if {[$box xMax] != $notch_x || [$box yMin] < $notch_y || [$box yMax] > [$die yMax]} {
+                if {[$box xMax] != $notch_x - $setback || [$box yMin] < $notch_y || [$box yMax] > [$die yMax]} {
                     lappend misplaced [format "%s at (%.3f, %.3f)" $name [microns [$box xMin]] [microns [$box yMin]]]
                 } else {
                     incr notch_pins
@@ -717,8 +718,8 @@ if {$level eq "amc_slice"} {
         if {$notch_pins == 0} {
             error "no rsp3 pin on the notch's west edge"
         }
-        set figure [format "north %s; %d rsp3 pins on the notch's west edge from y = %.3f to %.3f um" [join $parts {, }] \
-            $notch_pins [microns [tcl::mathfunc::min {*}$notch_span]] [microns [tcl::mathfunc::max {*}$notch_span]]]
+        set figure [format "north %s; %d rsp3 pins %.3f um inside the notch's west edge from y = %.3f to %.3f um" \
+            [join $parts {, }] $notch_pins [microns $setback] [microns [tcl::mathfunc::min {*}$notch_span]] [microns [tcl::mathfunc::max {*}$notch_span]]]
         if {$order_faults > 0} {
             append figure ", $order_faults slices out of order"
         }

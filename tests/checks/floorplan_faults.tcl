@@ -270,6 +270,11 @@ switch $fault {
         set expect "link pins"
         move_pin rsp3_valid [pin_x req3_valid] [$die yMax]
     }
+    notch_pin_on_edge {
+        set expect "link pins"
+        set setback [expr {round([$settings eval {set notch_pin_setback}] * $dbu)}]
+        move_pin rsp3_valid [expr {[pin_x rsp3_valid] + $setback}] [pin_y rsp3_valid]
+    }
     ring_in_east {
         set expect "ring pins"
         move_pin ring_in_valid [$die xMax] [pin_y ring_in_valid]
