@@ -87,6 +87,11 @@ set over_slice_layer M7
 set notch_layer M4
 set side_layer M4
 set pin_edge_margin 2.0
+# Slice 3's return pins stop short of the notch's west edge, which the router
+# takes as an obstruction. It counts the obstruction as wide metal, so an M4
+# pin end needs the wide-metal spacing of 0.072 um from it; pins that touched
+# it gave 554 shorts and end-of-line faults, and at 0.048 um 277 spacing faults.
+set notch_pin_setback 0.072
 set over_slice_track_share 0.75
 
 # power grid

@@ -199,7 +199,12 @@ if {[llength $memories] != 8} {
 set memory [$db findMaster $memory_master]
 set memory_width [microns [$memory getWidth]]
 set memory_height [microns [$memory getHeight]]
-set register_band 10.8
+# The band's horizontal tracks carry the write data east to the macro's pins
+# and the captured read data west to the return registers: at 10.8 um the
+# global routes ran 1 to 3 tracks over on 14 gcell edges where the band meets
+# the first memory column (M4 270 of 292 tracks taken at x = 424 um), so it
+# is ten rows taller.
+set register_band 13.5
 set memory_y [snap [expr {$macro_top + $macro_halo + $register_band}] $row_height $m ceil]
 set memory_y [on_track $memory R0 $memory_y $row_height 1 M4]
 foreach inst $memories {
@@ -345,14 +350,15 @@ foreach {upper lower} {0 1 3 2} {
 }
 
 # slice 3's return link enters from the notch's west edge, from its north end
-# down, the westmost slice pin first
+# down, the westmost slice pin first, each pin set back from the edge
 set notch_pin_span 90.0
 set notch_pin_depth 0.084
 set step [expr {$notch_pin_span / [llength $return_pins]}]
 set y [expr {$die_height - $pin_edge_margin - $step / 2}]
 foreach pin $return_pins {
     place_pin -pin_name [lindex $pin 0] -layer $notch_layer \
-        -location [list [expr {$notch_x - $notch_pin_depth / 2}] [track $y {*}[lreverse [dict get $track_grid $notch_layer]]]] \
+        -location [list [expr {$notch_x - $notch_pin_setback - $notch_pin_depth / 2}] \
+            [track $y {*}[lreverse [dict get $track_grid $notch_layer]]]] \
         -pin_size [list $notch_pin_depth 0.024]
     set y [expr {$y - $step}]
 }

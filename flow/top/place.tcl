@@ -264,7 +264,10 @@ foreach entry $slices {
 set_net_routing -layers $long_net_layers [get_nets $long_nets]
 
 # timing-driven placement and repair
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+# Cells swell where the global routes crowd: without it the routes ran one
+# track over on 28 gcell edges in the strip, beside the M7 straps whose via
+# stacks down to the rails take part of the M3 to M6 tracks.
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
