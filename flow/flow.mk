@@ -21,7 +21,7 @@ emory_amc_SDC ?= constraints/emory_amc_flow.sdc
 emory_amc_SDC_FILES = $(sort $(wildcard $(dir $(emory_amc_SDC))emory_amc_*.sdc) $(emory_amc_SDC))
 FLOW_TOP := $(FLOW_OUT)/emory_amc
 
-FLOW_COMMON := flow/read_constraints.tcl flow/report_stage.tcl flow/power_vias.tcl
+FLOW_COMMON := flow/read_design.tcl flow/read_constraints.tcl flow/report_stage.tcl flow/power_vias.tcl
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice final-slice ci-slice \
 	equiv-slice synth-top FORCE
@@ -73,7 +73,7 @@ $(FLOW_SLICE)/route.inputs: $(FLOW_SLICE)/4_cts.def $(amc_slice_SDC_FILES) $(amc
 	$(amc_slice_SCRIPTS)/route.tcl $(FLOW_COMMON) FORCE
 $(FLOW_SLICE)/gds.inputs: $(FLOW_SLICE)/final.def flow/stream.py FORCE
 $(FLOW_SLICE)/views.inputs: $(FLOW_SLICE)/final.def $(amc_slice_SDC_FILES) $(amc_slice_SCRIPTS)/config.tcl \
-	$(amc_slice_SCRIPTS)/views.tcl flow/read_constraints.tcl FORCE
+	$(amc_slice_SCRIPTS)/views.tcl flow/read_design.tcl flow/read_constraints.tcl FORCE
 
 %.inputs:
 	@mkdir -p $(@D)

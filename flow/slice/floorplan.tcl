@@ -1,16 +1,8 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-foreach file $lef_files {
-    read_lef $file
-}
-foreach file $lib_files {
-    read_liberty $file
-}
-read_verilog $env(FLOW_NETLIST)
-link_design $design
-source [file dirname [info script]]/../read_constraints.tcl
-set_dont_use $dont_use_cells
+# synthesized netlist
+read_design $env(FLOW_NETLIST)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,21 +1,11 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-define_corners slow fast
-foreach file [dict get $corner_lib_files SS] {
-    read_liberty -corner slow $file
-}
-foreach file [dict get $corner_lib_files FF] {
-    read_liberty -corner fast $file
-}
-read_db $build_dir/4_cts.odb
+# design with its clock tree
 set clock_tree_built 1
-source [file dirname [info script]]/../read_constraints.tcl
-set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
-source $platform_dir/setRC.tcl
+read_design $build_dir/4_cts.odb -corners {SS FF} -wires
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_dont_use [get_lib_cells $hold_delay_cells]
 
 set block [ord::get_db_block]
 

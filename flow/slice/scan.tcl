@@ -1,12 +1,8 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-foreach file $lib_files {
-    read_liberty $file
-}
-read_db $build_dir/2_floorplan.odb
-source [file dirname [info script]]/../read_constraints.tcl
-set_dont_use $dont_use_cells
+# floorplanned design
+read_design $build_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,14 +1,12 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
+# routed design
 # one view a session: with several corners loaded, every model would take the
 # slow corner's clock to output
 set view $env(FLOW_VIEW)
 set corner [expr {$view eq "abstract" ? "SS" : $view}]
-foreach file [dict get $corner_lib_files $corner] {
-    read_liberty $file
-}
-read_db $build_dir/5_route.odb
+read_design $build_dir/5_route.odb -corners $corner -no_constraints
 
 set view_dir $build_dir/views
 file mkdir $view_dir

@@ -1,19 +1,14 @@
 source [file dirname [info script]]/../slice/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-foreach file $lib_files {
-    read_liberty $file
-}
-read_db $build_dir/4_place.odb
-
+# placed slice
 # the abstract is timed without the ports' driving cells, which the top's own
 # drivers replace
 set abstract_views 1
-source [file dirname [info script]]/../read_constraints.tcl
+read_design $build_dir/4_place.odb -wires
 if {[llength $constraint_misses] > 0} {
     error "constraints that match nothing: $constraint_misses"
 }
-source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
 set abstract_dir $build_dir/abstract

@@ -1,13 +1,8 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-foreach file $lib_files {
-    read_liberty $file
-}
-read_db $build_dir/4_place.odb
-source [file dirname [info script]]/../read_constraints.tcl
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# placed design
+read_design $build_dir/4_place.odb -wires
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,19 +1,9 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-define_corners slow fast
-foreach file [dict get $corner_lib_files SS] {
-    read_liberty -corner slow $file
-}
-foreach file [dict get $corner_lib_files FF] {
-    read_liberty -corner fast $file
-}
-read_db $build_dir/5_route.odb
+# routed design
 set clock_tree_built 1
-source [file dirname [info script]]/../read_constraints.tcl
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_design $build_dir/5_route.odb -corners {SS FF} -wires
 
 set block [ord::get_db_block]
 set db [ord::get_db]

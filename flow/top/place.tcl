@@ -1,14 +1,8 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-foreach file $lib_files {
-    read_liberty $file
-}
-read_db $build_dir/3_scan.odb
-source [file dirname [info script]]/../read_constraints.tcl
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# design with its scan flops
+read_design $build_dir/3_scan.odb -wires
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,23 +1,12 @@
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+source [file dirname [info script]]/../read_design.tcl
 
-define_corners slow fast
-foreach file [dict get $corner_lib_files SS] {
-    read_liberty -corner slow $file
-}
-foreach file [dict get $corner_lib_files FF] {
-    read_liberty -corner fast $file
-}
-read_db $build_dir/4_cts.odb
-set clock_tree_built 1
-source [file dirname [info script]]/../read_constraints.tcl
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-
+# design with its clock tree
 # signal layers M2 to M7; over the slices only M7 is free, since their
 # obstructions close M1 to M6
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set clock_tree_built 1
+read_design $build_dir/4_cts.odb -corners {SS FF} -wires
+set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
