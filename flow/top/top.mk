@@ -13,7 +13,7 @@ SLICE_ABSTRACT = $(SLICE_VIEW_DIR)/amc_slice.lef $(SLICE_VIEW_DIR)/amc_slice_ss.
 
 TOP_STAGE_INPUTS := $(emory_amc_SDC_FILES) $(emory_amc_SCRIPTS)/config.tcl $(FLOW_COMMON)
 
-.PHONY: abstract-slice floorplan-top place-top cts-top route-top eco-top gds-top final-top bumps-top
+.PHONY: abstract-slice floorplan-top place-top cts-top route-top eco-top gds-top final-top bumps-top floorplan-view-top
 
 abstract-slice: $(SLICE_PLACED_ABSTRACT)
 
@@ -33,6 +33,18 @@ eco-top: $(FLOW_TOP)/6_eco.odb $(FLOW_TOP)/final.def $(FLOW_TOP)/final.v
 gds-top: $(FLOW_TOP)/final.gds
 
 final-top: eco-top gds-top $(FLOW_TOP)/reports/route.png bumps-top
+
+# the README's picture of the routed top: its groups of cells in colours of
+# their own, with the signal wires, the grid and M8 and M9 left out
+floorplan-view-top: $(FLOW_TOP)/reports/floorplan_view.png
+
+$(FLOW_TOP)/reports/floorplan_view.png: $(FLOW_TOP)/final.def $(emory_amc_SCRIPTS)/draw_floorplan_view.tcl \
+		$(emory_amc_SCRIPTS)/config.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_TOP) FLOW_SDC= FLOW_DEF=$< FLOW_IMAGE=$@ \
+		$(DRAW) -gui -no_init $(emory_amc_SCRIPTS)/draw_floorplan_view.tcl > $(FLOW_TOP)/logs/draw_floorplan_view.log 2>&1 \
+		|| { tail -20 $(FLOW_TOP)/logs/draw_floorplan_view.log; exit 1; }
+	@test -s $@
 
 # the top's power sources, one set of feed points for each bump site
 bumps-top: signoff/emory_amc_bumps.toml
