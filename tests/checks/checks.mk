@@ -150,3 +150,16 @@ layout-checks:
 		else echo "FAIL $$check: exit $$?, see $(OWN_CHECKS_OUT)/$$check.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# the integration guide's results, from the own checks' logs and the sign-off
+# reports of both levels; the run and its commit are named on the command line
+INTEGRATION_RUN ?=
+INTEGRATION_COMMIT ?=
+INTEGRATION_SLICE_REPORT ?= $(FLAT_SLICE)/report.json
+INTEGRATION_SLICE_RUN ?=
+
+.PHONY: integration-report
+integration-report:
+	python3 tests/checks/integration_report.py "$(INTEGRATION_RUN)" "$(INTEGRATION_COMMIT)" --logs $(OWN_CHECKS_OUT) \
+		--ir $(FLAT_TOP)/ir --top-report $(FLAT_TOP)/report.json --slice-report $(INTEGRATION_SLICE_REPORT) \
+		$(if $(INTEGRATION_SLICE_RUN),--slice-run "$(INTEGRATION_SLICE_RUN)") --out doc/integration_results.rst
