@@ -74,3 +74,105 @@ scheme = "qualified"
 from = ["u_ring.u_config.held_share"]
 to = ["u_ring.u_copy.g_share[*].share"]
 reason = "the shares are held in the main domain from a configuration write until its acknowledge, and the ring domain's copy is loaded only on the synchronized configuration acknowledge"
+
+# the macro's views as the view script writes them
+[[rebuilt]]
+committed = "views/hbm_mc_phy.lef"
+built = "build/views/hbm_mc_phy.lef"
+
+[[rebuilt]]
+committed = "views/hbm_mc_phy_*.lib"
+built = "build/views/hbm_mc_phy_*.lib"
+
+# faults that the floorplan check must catch, each planted in the placed top
+# or in its flow settings
+[[fault]]
+name = "floorplan_outline_box"
+build = "FAULT=outline_box FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL outline:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_cell_in_notch"
+build = "FAULT=cell_in_notch FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL notch free:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_slice_turned"
+build = "FAULT=slice_turned FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL slice orientation:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_channel_wide"
+build = "FAULT=channel_wide FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL slice channels:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_macro_lifted"
+build = "FAULT=macro_lifted FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL macro place:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_link_out_of_order"
+build = "FAULT=link_out_of_order FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL link pins:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_notch_link_north"
+build = "FAULT=notch_link_north FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL link pins:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_ring_in_east"
+build = "FAULT=ring_in_east FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL ring pins:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_cell_in_keepout"
+build = "FAULT=cell_in_keepout FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && mv build/checks/planted/4_place.def build/flow/emory_amc/4_place.def"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL keep-out:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+[[fault]]
+name = "floorplan_routing_layer_setting"
+build = "FAULT=routing_layer_setting FAULT_DIR=build/checks/planted FLOORPLAN_DEF=build/flow/emory_amc/4_place.def FLOORPLAN_FLOW=flow/top FLOORPLAN_SDC=constraints/emory_amc_flow.sdc openroad -threads 1 -no_init -exit tests/checks/floorplan_faults.tcl && rm -r flow/top && mv build/checks/planted/flow flow/top"
+command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
+says = "FAIL routing layers:"
+needs = ["build/flow/emory_amc/4_place.def"]
+
+# faults that the SLVT count must catch, planted in the final netlists
+[[fault]]
+name = "vt_mix_all_slvt"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/amc_slice/final.v"
+command = "python3 tests/checks/vt_mix.py amc_slice=build/flow/amc_slice/final.v emory_amc=build/flow/emory_amc/final.v"
+says = "FAIL vt mix amc_slice: SLVT"
+needs = ["build/flow/amc_slice/final.v", "build/flow/emory_amc/final.v"]
+
+[[fault]]
+name = "vt_mix_garbled_statement"
+build = "sed -i '0,/^endmodule/s//garbled statement here;\\nendmodule/' build/flow/amc_slice/final.v"
+command = "python3 tests/checks/vt_mix.py amc_slice=build/flow/amc_slice/final.v emory_amc=build/flow/emory_amc/final.v"
+says = "FAIL vt mix amc_slice: could not run"
+
+# a control output left out of reset, which the four-state start-up run must find
+[[fault]]
+name = "fourstate_return_valid_unreset"
+build = "sed -i \"/^ *rsp_valid <= 1'b0;$/d\" rtl/amc_return_fifo.v"
+command = "make fourstate TB_THREADS=1"
+says = "rsp0_valid is x"
