@@ -157,9 +157,17 @@ INTEGRATION_RUN ?=
 INTEGRATION_COMMIT ?=
 INTEGRATION_SLICE_REPORT ?= $(FLAT_SLICE)/report.json
 INTEGRATION_SLICE_RUN ?=
+INTEGRATION_WINDOWS := $(addprefix $(OWN_CHECKS_OUT)/clock_window_shift_,$(addsuffix .log,$(CLOCK_SESSIONS)))
 
 .PHONY: integration-report
-integration-report:
+integration-report: $(INTEGRATION_WINDOWS)
 	python3 tests/checks/integration_report.py "$(INTEGRATION_RUN)" "$(INTEGRATION_COMMIT)" --logs $(OWN_CHECKS_OUT) \
 		--ir $(FLAT_TOP)/ir --top-report $(FLAT_TOP)/report.json --slice-report $(INTEGRATION_SLICE_REPORT) \
 		$(if $(INTEGRATION_SLICE_RUN),--slice-run "$(INTEGRATION_SLICE_RUN)") --out doc/integration_results.rst
+
+# The own checks time the macro's clock window in func alone, so the report
+# runs the same check in shift. A missed window is a figure of the report, so
+# only a log that lacks the check's last line stops it.
+$(OWN_CHECKS_OUT)/clock_window_shift_%.log: $(FLAT_TOP)/report.json $(FLAT_SLICE)/report.json tests/checks/clock_window.tcl
+	@mkdir -p $(@D)
+	-FLAT_MODE=shift FLAT_CORNER=$* $(FLAT_RUN) tests/checks/clock_window.tcl > $@ 2>&1
