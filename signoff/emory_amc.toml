@@ -156,7 +156,10 @@ command = "make -o build/flow/emory_amc/4_place.def floorplan-check-top"
 says = "FAIL routing layers:"
 needs = ["build/flow/emory_amc/4_place.def"]
 
-# faults that the SLVT count must catch, planted in the final netlists
+# faults that the SLVT count must catch, planted in the flow's final netlists,
+# which hold the same cells as the sign-off run's. A copy of the project keeps
+# a sign-off run's folder without its files, so the own checks that read them
+# (flat timing, clock window, IR at the macro) have no fault entry.
 [[fault]]
 name = "vt_mix_all_slvt"
 build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/amc_slice/final.v"
