@@ -69,6 +69,16 @@ ci:
 SIGNOFF_SLICE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 12
 
+# the macro's views written afresh beside the build, for the top's sign-off
+# to hold the committed ones equal to them
+PHY_VIEWS_OUT := build/views
+.PHONY: phy-views
+phy-views:
+	@rm -rf $(PHY_VIEWS_OUT); mkdir -p $(PHY_VIEWS_OUT)
+	cp views/make_phy_views.tcl $(PHY_VIEWS_OUT)/
+	cd $(PHY_VIEWS_OUT) && tclsh make_phy_views.tcl
+	rm $(PHY_VIEWS_OUT)/make_phy_views.tcl
+
 define signoff_level
 $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$(1).log | tail -1 | grep . > $(SIGNOFF_OUT)/$(1).verdict \
@@ -82,6 +92,7 @@ signoff:
 	echo "== sign-off amc_slice, beside the top's build"; \
 	( $(call signoff_level,amc_slice,$(SIGNOFF_SLICE_CORES)) ) & slice_run=$$!; \
 	echo "== build emory_amc"; \
+	$(MAKE) --no-print-directory phy-views || { status=1; echo "FAIL build hbm_mc_phy views" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
 	$(MAKE) --no-print-directory final-top || { status=1; echo "FAIL build emory_amc" >> $(SIGNOFF_OUT)/verdicts.txt; }; \
 	wait $$slice_run; cat $(SIGNOFF_OUT)/amc_slice.verdict >> $(SIGNOFF_OUT)/verdicts.txt; \
 	echo "== checks of the built layouts, beside the top's sign-off"; \
