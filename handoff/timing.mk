@@ -1,0 +1,59 @@
+# budgets of each slice copy and flat paths of both levels, from the outputs of
+# each level's sign-off run
+
+HANDOFF_OUT ?= build/handoff
+HANDOFF_JOBS ?= 2
+HANDOFF_NICE ?= nice -n 15
+HANDOFF_TIMER ?= sta
+SIGNOFF_OUT ?= build/signoff
+FLAT_TOP ?= $(SIGNOFF_OUT)/emory_amc
+FLAT_SLICE ?= $(SIGNOFF_OUT)/amc_slice
+
+HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
+HANDOFF_INPUTS = $(foreach level,$(FLAT_TOP) $(FLAT_SLICE),$(level)/layout/final.v $(level)/parasitics/SS.spef \
+	$(level)/parasitics/FF.spef) $(FLAT_TOP)/layout/final.def
+HANDOFF_SCRIPTS = tests/checks/flat_design.tcl $(wildcard constraints/*.sdc)
+BUDGET_LOGS = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_OUT)/budgets/budgets_$(session).log)
+FLAT_PATH_LOGS = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_OUT)/timing/flat_paths_$(session).log)
+
+.PHONY: handoff-budgets handoff-timing
+
+# one mode and one corner a session, on one thread
+# A session that ends with its result line is kept, FAIL lines included, so
+# that the tables are written. One that ends without it is removed.
+define handoff_session
+	@mkdir -p $(@D)
+	@status=0; FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORTS=$(@D) \
+		FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) $(HANDOFF_NICE) $(HANDOFF_TIMER) -no_init -no_splash -threads 1 \
+		-exit $(1) > $@.part 2>&1 || status=$$?; \
+	mv $@.part $@; grep -E '^(PASS|FAIL) ' $@; \
+	if ! tail -1 $@ | grep -qE '^(PASS|FAIL) $(2) $(word 1,$(subst _, ,$*)) $(word 2,$(subst _, ,$*)): [0-9]+ failed$$'; then \
+		echo "FAIL $(2) $*: no result, exit $$status"; tail -5 $@; rm -f $@; exit 1; fi
+endef
+
+$(HANDOFF_OUT)/budgets/budgets_%.log: handoff/budgets.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_INPUTS)
+	$(call handoff_session,handoff/budgets.tcl,budgets)
+
+$(HANDOFF_OUT)/timing/flat_paths_%.log: handoff/flat_paths.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_INPUTS)
+	$(call handoff_session,handoff/flat_paths.tcl,flat paths)
+
+# the tables are written whatever the sessions found; the target fails on any
+# FAIL line or missing result
+handoff-budgets:
+	@mkdir -p $(HANDOFF_OUT)/budgets; status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_JOBS) $(BUDGET_LOGS) > $(HANDOFF_OUT)/budgets/sessions.log 2>&1 \
+		|| { status=1; tail -20 $(HANDOFF_OUT)/budgets/sessions.log; }; \
+	tclsh handoff/budgets_table.tcl $(HANDOFF_OUT)/budgets || status=1; \
+	exit $$status
+
+handoff-timing:
+	@mkdir -p $(HANDOFF_OUT)/timing; status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_JOBS) $(FLAT_PATH_LOGS) > $(HANDOFF_OUT)/timing/sessions.log 2>&1 \
+		|| { status=1; tail -20 $(HANDOFF_OUT)/timing/sessions.log; }; \
+	for session in $(HANDOFF_SESSIONS); do \
+		log=$(HANDOFF_OUT)/timing/flat_paths_$$session.log; \
+		grep -E '^(PASS|FAIL) ' $$log 2>/dev/null | grep -v ' query ' || true; \
+		tail -1 $$log 2>/dev/null | grep -qE '^PASS flat paths [a-z]+ [A-Z]+: 0 failed$$' || status=1; \
+		test -s $(HANDOFF_OUT)/timing/flat_paths_$$session.rpt || { echo "FAIL flat paths $$session: no report"; status=1; }; \
+	done; \
+	exit $$status
