@@ -96,8 +96,8 @@ output     hold    reference + 8 ps - required                              dela
 A negative margin is a context that the slice was not signed off for. The slack columns are the flat slack
 through the group, which is what decides whether the copy closes in that context. The whole wire of a boundary
 net, top and slice parts, lies after the measuring point, so it falls on the slice's side for an input and on the
-top's side for an output. The slice's own timing puts a BUFx2 driving cell after each
-input delay and 4 fF on each output, and neither is part of these figures.
+top's side for an output. The slice's own timing puts a BUFx2 driving cell after each input delay and 4 fF on
+each output, and neither is part of these figures.
 
 The mean clock arrival of the copies was 393.0, 410.0, 413.0 and 392.1 ps at SS and 228.9, 241.5, 248.5 and
 236.4 ps at FF (``u_slice0`` to ``u_slice3``).
@@ -110,6 +110,8 @@ sign-off run 4 (routed top of flow 5aa0433) and the slice's rebuilt outputs in `
 (routed netlist and parasitics of flow 62c5e03, slice run 8). Each table gives the worst pin of each group, in ps.
 "SS delay" is the delay that the context gives at SS, to set against the ``func`` budget above, and the hold
 margin at FF equals the delay that the context gives, since every minimum budget is 0.
+
+``u_slice0`` (FN, north-west):
 
 ================  =========  =========  =========  =========  =========
 Group             SS delay   Setup      Hold       Slack SS   Slack FF
@@ -130,6 +132,8 @@ scan in           669.0      +81.0      +26.2      +107.8     +62.5
 scan out          548.3      +251.7     +52.8      +268.0     +77.4
 ================  =========  =========  =========  =========  =========
 
+``u_slice1`` (N, south-west):
+
 ================  =========  =========  =========  =========  =========
 Group             SS delay   Setup      Hold       Slack SS   Slack FF
                              margin     margin
@@ -149,6 +153,8 @@ scan in           663.8      +86.2      +18.9      +132.9     +39.3
 scan out          597.8      +202.2     +77.1      +220.5     +97.5
 ================  =========  =========  =========  =========  =========
 
+``u_slice2`` (FN, south-east):
+
 ================  =========  =========  =========  =========  =========
 Group             SS delay   Setup      Hold       Slack SS   Slack FF
                              margin     margin
@@ -167,6 +173,8 @@ reset             310.8      -60.8      +123.3     +533.6     +152.1
 scan in           718.4      +31.6      +57.9      +70.6      +80.1
 scan out          769.2      +30.8      +173.6     +43.4      +201.1
 ================  =========  =========  =========  =========  =========
+
+``u_slice3`` (N, north-east):
 
 ================  =========  =========  =========  =========  =========
 Group             SS delay   Setup      Hold       Slack SS   Slack FF
