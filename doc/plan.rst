@@ -11,18 +11,20 @@ is seen at the ports and registers is specified in the interface specification (
 Levels
 ------
 
-==========  ===============  ===================  =========================  ============================
-Level       Module           Instances            Cells (planned)            Memories
-==========  ===============  ===================  =========================  ============================
-top         ``emory_amc``    1                    12,000 stated              8 x ``fakeregfile_64x64``
-partition   ``amc_slice``    ``u_slice0`` to 3    24,000 each                6 x ``fakeregfile_64x64``
-black box   ``hbm_mc_phy``   ``u_phy``            none                       none
-==========  ===============  ===================  =========================  ============================
+==========  ===============  ===================  =================  ============  ============================
+Level       Module           Instances            Synthesized cells  Routed cells  Memories
+==========  ===============  ===================  =================  ============  ============================
+top         ``emory_amc``    1                    29,953             83,016        8 x ``fakeregfile_64x64``
+partition   ``amc_slice``    ``u_slice0`` to 3    25,369 each        34,593 each   6 x ``fakeregfile_64x64``
+black box   ``hbm_mc_phy``   ``u_phy``            none               none          none
+==========  ===============  ===================  =================  ============  ============================
 
-The slice is hardened once and placed four times. Its abstract (LEF and Liberty at SS, TT and FF) is what the top
-is placed and timed with. ``fakeregfile_64x64`` is the kit's two-port memory of 64 words of 64 bits with a bit
-write mask, 8.36 x 28 um, with its pins on one edge. It has a typical timing view only, so its arcs carry a 10%
-derate and every figure that rests on it is an estimate.
+The counts are standard cells without taps or memories, measured on the frozen RTL (see `Measured size`_). The
+specification estimated 24,000 cells for the slice and about 12,000 for the top. The slice is hardened once and
+placed four times. Its abstract (LEF and Liberty at SS, TT and FF) is what the top is placed and timed with.
+``fakeregfile_64x64`` is the kit's two-port memory of 64 words of 64 bits with a bit write mask, 8.36 x 28 um, with
+its pins on one edge. It has a typical timing view only, so its arcs carry a 10% derate and every figure that rests
+on it is an estimate.
 
 Slice pipeline
 --------------
@@ -265,3 +267,33 @@ The RTL is frozen at commit 50fd5dd, the RTL of the first full pass of both leve
 and the top's with one return bus register under each column. From then on an RTL change needs a reason from a
 report, a review finding or a failing test, and its commit names that reason. The outline of the floorplan above
 (die and core) belongs to the frozen design.
+
+Measured size
+-------------
+
+Both levels were synthesized from the frozen RTL with ``WORDS_PER_PASS`` at 8, the top with the slices and the macro
+as black boxes. With four routed slices and the routed top, the whole block has 221,388 placed cells besides its
+taps, where the specification estimated about 108,000. The plan takes the measured counts as the size of each level.
+
+Each level was also divided into its units, and each unit was synthesized alone by the flow's synthesis script with
+the libraries, dont-use list, register policy and layout estimate of its level. Its clocks have the level's period
+and uncertainty, and every other port has an input or output delay of half the period. Logic that a module holds
+between its units was synthesized with those units as black boxes, and a unit of several instances was synthesized
+once. The level's flat netlist keeps the instance path in the name of every flop, clock gate and memory, so these
+were also counted by path, and they agree with the units alone. Its logic cells carry no path, so logic is counted
+by unit only from the units alone. A unit alone is not simplified across its borders, and its port paths are timed
+to half the period. The units add up to a little more than the level synthesized whole, all of it in logic.
+
+The estimates counted too few wide registers, and the register policy that keeps every register for the equivalence
+and RTL checks accounts for only 8 cells in the slice and 279 in the top. The slice had been estimated at about
+8,000 flops and 16,000 other cells, but its burst queue, return FIFO and sorted-request FIFO alone hold whole
+bursts, beats and sorted requests in 7,598 of its 11,278 flops. In the top, 8,704 of the 12,414 flops are on the
+512-bit burst and return paths, in the eight-entry skid FIFO with the command registers, the pair stages, the
+capture and return bus registers and the spine registers, and the return order and the ring node add 12,691 cells.
+
+The layout adds far more to the top than to the slice. Scan replaces every flop by a scan flop of the same count and
+adds cell area only. The slice then gains mostly hold cells and the top mostly buffers, most of them at placement.
+The layout counts are those of the runs named below, which were not repeated for this section, and no unit was laid
+out alone, so the layout's cells are given by level only.
+
+.. include:: unit_counts.rst
