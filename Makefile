@@ -17,6 +17,7 @@ include model/model.mk
 -include flow/top/top.mk
 -include tests/checks/checks.mk
 -include handoff/handoff.mk
+-include tools/units.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -33,6 +34,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place-slice the slice through placement"
 	@echo "make signoff     every level to GDS, sign-off at each level and the own checks (outside CI)"
+	@echo "make unit-counts cell counts of each level by unit, for the plan (outside CI)"
 	@echo "make handoff     the hand-off for chip integration in HANDOFF_OUT, from the signed-off outputs (outside CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
