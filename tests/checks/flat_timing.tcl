@@ -52,13 +52,24 @@ foreach {group pins} [list inputs $macro_inputs outputs $macro_outputs] {
 }
 
 # the worst paths at the macro's pins, for the record
-set channel [open $report_stem.macro.rpt w]
-foreach side {max min} {
-    with_output_to_variable text {report_checks -path_delay $side -to $macro_inputs -digits 2}
-    puts $channel $text
-    with_output_to_variable text {report_checks -path_delay $side -through $macro_outputs -digits 2}
-    puts $channel $text
+# The report runs outside this script's scope, so its command is built with
+# the values in it, and an empty report fails.
+check "$session macro paths" {
+    set channel [open $report_stem.macro.rpt w]
+    set written 0
+    foreach side {max min} {
+        foreach {option pins} [list -to $macro_inputs -through $macro_outputs] {
+            with_output_to_variable text [list report_checks -path_delay $side $option $pins -digits 2]
+            if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+                close $channel
+                error "no $side path $option the pins of $macro"
+            }
+            puts $channel $text
+            incr written
+        }
+    }
+    close $channel
+    list 1 "$written worst paths in [file tail $report_stem.macro.rpt]"
 }
-close $channel
 
 finish "$title $session"
