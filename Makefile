@@ -69,6 +69,8 @@ ci:
 # last. A level whose build fails is still run, so that its missing files fail
 # there; the last lines are the verdicts.
 SIGNOFF_SLICE_CORES ?= 6
+# --record here renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 SIGNOFF_TOP_CORES ?= 12
 
 # the macro's views written afresh beside the build, for the top's sign-off
@@ -82,7 +84,7 @@ phy-views:
 	rm $(PHY_VIEWS_OUT)/make_phy_views.tcl
 
 define signoff_level
-$(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$(1).log | tail -1 | grep . > $(SIGNOFF_OUT)/$(1).verdict \
 	|| echo "SIGNOFF FAIL $(1): no verdict in $(SIGNOFF_OUT)/$(1).log" > $(SIGNOFF_OUT)/$(1).verdict
 endef

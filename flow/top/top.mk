@@ -61,8 +61,8 @@ $(FLOW_SLICE)/abstract.inputs: $(FLOW_SLICE)/4_place.odb $(amc_slice_SDC_FILES) 
 	$(emory_amc_SCRIPTS)/abstract.tcl flow/read_design.tcl flow/read_constraints.tcl FORCE
 $(FLOW_TOP)/floorplan.inputs: $(FLOW_TOP)/1_synth.v $(SLICE_ABSTRACT) $(emory_amc_VIEWS) $(TOP_STAGE_INPUTS) \
 	$(emory_amc_SCRIPTS)/floorplan.tcl FORCE
-$(FLOW_TOP)/scan.inputs: $(FLOW_TOP)/2_floorplan.def $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/scan.tcl FORCE
-$(FLOW_TOP)/place.inputs: $(FLOW_TOP)/3_scan.def $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/place.tcl FORCE
+$(FLOW_TOP)/scan.inputs: $(FLOW_TOP)/2_floorplan.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/scan.tcl FORCE
+$(FLOW_TOP)/place.inputs: $(FLOW_TOP)/3_scan.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/place.tcl FORCE
 $(FLOW_TOP)/congestion.inputs: $(FLOW_TOP)/4_place.def $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/congestion.tcl FORCE
 $(FLOW_TOP)/cts.inputs: $(FLOW_TOP)/4_place.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/cts.tcl $(emory_amc_SCRIPTS)/facing.tcl FORCE
 $(FLOW_TOP)/route.inputs: $(FLOW_TOP)/4_cts.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/route.tcl FORCE
