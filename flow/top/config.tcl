@@ -206,9 +206,10 @@ set route_threads 8
 # so that a route that does not close still ends with a database to judge
 set route_end_iteration 24
 set route_seed 1
-# the sign-off extraction reads up to 12 ps worse than the flow's on the
-# top's port paths, for setup and for hold
-set eco_setup_margin 10
+# The sign-off extraction reads up to 12 ps worse than the flow's on the
+# top's port paths, for setup and for hold. At a 10 ps setup margin the top
+# signed off at +7.1 ps (run 4), so the repair aims 25 ps above the flow's.
+set eco_setup_margin 25
 set eco_hold_margin 15
 # plain fillers of each threshold flavour; decap cells carry M1 shapes that
 # can break spacing to wires once the nets are routed
