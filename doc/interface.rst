@@ -110,6 +110,8 @@ a read after a write of the same port, same address    the read returns the writ
 a write after a read of the same port, same address    the read returns the data from before the write
 requests of two ports on the same address              the order at the macro is free, and each access is whole
 slices competing at the arbiter                        one burst a cycle is granted, round robin among eligible slices
+read data of several ports waiting for the return bus  the bus carries one burst a cycle, round robin among the ports
+                                                       that have data waiting and return space
 a read when the return buffer or the port's share      the port's oldest burst waits and the port's later bursts
 is full                                                wait behind it; other ports are not held
 the return link of a port stalled                      the port's reads hold their buffer entries, at most its share,
@@ -125,7 +127,9 @@ a request in one burst) the block issues one burst per cycle. One port alone sen
 per cycle when ``WORDS_PER_PASS`` is 16, and at one every two cycles when it is 8.
 
 Read data reach the lane ports at most 8 cycles after ``rd_valid`` at the macro when no other return competes for
-the return bus or the port's return link.
+the return bus or the port's return link. When other ports' read data wait for the return bus, a port's only
+outstanding read burst reaches its lane ports at most 11 cycles after ``rd_valid``, as long as its return link
+accepts beats.
 
 Resets
 ------
