@@ -174,6 +174,8 @@ module tb_emory_amc;
   int           beat_count [PORTS];
   bit           written_pair [logic [61:0]];
   string        set_name;
+  string        vector_set [PORTS];
+  int           vector_source [PORTS];
 
   // drivers
   bit     driver_on     [PORTS];
@@ -204,6 +206,8 @@ module tb_emory_amc;
   int     reads_accepted [PORTS];
   int     lasts_received [PORTS];
   longint return_cycles [PORTS][$];
+  longint last_latency [PORTS];
+  longint last_return [PORTS];
   int     cmd_port [longint];
   int     port_sequence[$];
   int     latency_max = 0;
@@ -284,6 +288,10 @@ module tb_emory_amc;
       first_accept[p] = -1;
       link_quiet[p] = 0;
       quiet_cycles[p] = 0;
+      vector_set[p] = "";
+      vector_source[p] = p;
+      last_latency[p] = -1;
+      last_return[p] = -1;
     end
   end
 
@@ -306,9 +314,13 @@ module tb_emory_amc;
         burst_mem[p * BURST_MAX + i] = '0;
       for (int i = 0; i < BEAT_MAX; i++)
         beat_mem[p * BEAT_MAX + i] = '0;
-      $readmemh(vector_path(set, p, "req"), request_mem, p * REQUEST_MAX);
-      $readmemh(vector_path(set, p, "burst"), burst_mem, p * BURST_MAX);
-      $readmemh(vector_path(set, p, "beat"), beat_mem, p * BEAT_MAX);
+      if (vector_source[p] >= 0) begin
+        string from;
+        from = vector_set[p] != "" ? vector_set[p] : set;
+        $readmemh(vector_path(from, vector_source[p], "req"), request_mem, p * REQUEST_MAX);
+        $readmemh(vector_path(from, vector_source[p], "burst"), burst_mem, p * BURST_MAX);
+        $readmemh(vector_path(from, vector_source[p], "beat"), beat_mem, p * BEAT_MAX);
+      end
       request_count[p] = 0;
       while (request_count[p] < REQUEST_MAX && request_mem[p * REQUEST_MAX + request_count[p]][11])
         request_count[p]++;
@@ -603,7 +615,9 @@ module tb_emory_amc;
             fail($sformatf("port %0d changed a beat that was not accepted", p));
         end else if (return_cycles[p].size() > 0) begin
           longint latency;
-          latency = cycle - return_cycles[p].pop_front();
+          last_return[p] = return_cycles[p].pop_front();
+          latency = cycle - last_return[p];
+          last_latency[p] = latency;
           if (measure_latency) begin
             latency_samples++;
             if (latency > latency_max)
@@ -1269,11 +1283,87 @@ module tb_emory_amc;
     wait_done(20000, "rsp_stall, floor");
   endtask
 
+  // the return bus shared: the backlog ports drain reads from the return buffer when the only read of
+  // each other port comes back. Port p takes the requests of port source[p] of set[p], and a port
+  // outside the backlog sends request first[p] alone.
+  task automatic return_contention(int backlog, string set [PORTS], int source [PORTS], int first [PORTS]);
+    longint held;
+    longint prior [PORTS];
+    longint start;
+    longint released;
+    bit     waiting;
+    vector_set = set;
+    vector_source = source;
+    load_set(set[0], 0);
+    for (int p = 0; p < PORTS; p++) begin
+      vector_set[p] = "";
+      vector_source[p] = p;
+    end
+
+    // backlog behind stalled links
+    for (int p = 0; p < PORTS; p++)
+      prior[p] = total_reads[p];
+    for (int p = 0; p < PORTS; p++)
+      if (backlog >> p & 1) begin
+        rsp_mode[p] = 2;
+        start_port(p, 1, 0);
+      end
+    for (int p = 0; p < PORTS; p++)
+      if (backlog >> p & 1) begin
+        fill_until_still(p, 200, held);
+        $display("return contention: port %0d holds %0d reads behind its stalled link", p, held - prior[p]);
+      end
+
+    // one read of each other port
+    for (int p = 0; p < PORTS; p++) begin
+      prior[p] = total_reads[p];
+      if (!(backlog >> p & 1)) begin
+        start_port(p, 1, first[p]);
+        driver_total[p] = first[p] + 1;
+        burst_total[p] = first[p] + 1;
+        beat_total[p] = first[p] + 1;
+      end
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (!(backlog >> p & 1) && total_reads[p] == prior[p])
+          waiting = 1;
+    end while (waiting && cycle < start + 200);
+
+    // the backlogs start to drain well before the single reads return from the macro
+    wait_cycles(8);
+    for (int p = 0; p < PORTS; p++)
+      rsp_mode[p] = 0;
+    released = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (!(backlog >> p & 1) && beat_next[p] <= first[p])
+          waiting = 1;
+    end while (waiting && cycle < released + 2000);
+    for (int p = 0; p < PORTS; p++)
+      if (!(backlog >> p & 1)) begin
+        $display("return contention: port %0d's only read returned %0d cycles after rd_valid", p, last_latency[p]);
+        if (beat_next[p] <= first[p] || last_return[p] <= released || last_latency[p] > 11)
+          fail($sformatf("return contention: port %0d's only read returned %0d cycles after rd_valid at cycle %0d, links released at cycle %0d",
+                         p, last_latency[p], last_return[p], released));
+      end
+    wait_done(20000, "return contention");
+  endtask
+
   task automatic run_rsp_stall();
     load_set("rsp_stall", 0);
     stalled_phase(4'b0001, "rsp_stall, link 0 stalled");
     stalled_phase(4'b0101, "rsp_stall, links 0 and 2 stalled");
     stalled_floor();
+
+    // directed_full's read streams of ports 1 and 2 and the stream set's reads are never written
+    return_contention(4'b0101, '{"directed_full", "stream", "directed_full", "stream"}, '{1, 0, 2, 0}, '{0, 0, 0, 1});
+    return_contention(4'b1101, '{"directed_full", "ring_share", "directed_full", "stream"}, '{1, 0, 2, 0}, '{0, 0, 0, 0});
   endtask
 
   task automatic run_main_reset();
