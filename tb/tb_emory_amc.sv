@@ -1175,6 +1175,84 @@ module tb_emory_amc;
       fail($sformatf("stream: rate %0.4f, expected %0.3f for WORDS_PER_PASS %0d", rate, want, words_per_pass));
   endtask
 
+  // reads whose enabled lanes fall in up to four bursts that differ in one or two address bits, so that
+  // every key bit of the sort network decides an order somewhere. Bit 25 of every burst is 1, which no
+  // vector set uses, so the data are the macro model's first values.
+  task automatic make_spread_set(int requests);
+    take_commands();
+    set_name = "spread";
+    written_pair.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      int bursts;
+      int beats;
+      for (int i = 0; i < REQUEST_MAX; i++)
+        request_mem[p * REQUEST_MAX + i] = '0;
+      for (int i = 0; i < BURST_MAX; i++)
+        burst_mem[p * BURST_MAX + i] = '0;
+      for (int i = 0; i < BEAT_MAX; i++)
+        beat_mem[p * BEAT_MAX + i] = '0;
+      bursts = 0;
+      beats = 0;
+      for (int i = 0; i < requests; i++) begin
+        logic [25:0]  pool [4];
+        logic [25:0]  lane_burst [8];
+        logic [3:0]   lane_word [8];
+        logic [25:0]  order [$];
+        logic [575:0] record;
+        logic [7:0]   mask;
+        int           flip [2];
+
+        pool[0] = {1'b1, 25'($urandom)};
+        flip[0] = $urandom_range(24);
+        flip[1] = $urandom_range(24);
+        pool[1] = pool[0] ^ (26'd1 << flip[0]);
+        pool[2] = pool[0] ^ (26'd1 << flip[1]);
+        pool[3] = pool[1] ^ (26'd1 << flip[1]);
+        mask = $urandom_range(1) ? 8'hFF : 8'($urandom_range(255, 1));
+        record = '0;
+        record[11] = 1'b1;
+        record[19:12] = mask;
+        record[29:20] = 10'($urandom);
+        for (int l = 0; l < 8; l++) begin
+          lane_burst[l] = pool[$urandom_range(3)];
+          lane_word[l] = 4'($urandom);
+          record[32 + 32 * l +: 32] = mask[l] ? {lane_burst[l], lane_word[l], 2'($urandom)} : $urandom;
+        end
+        request_mem[p * REQUEST_MAX + i] = record;
+
+        // one burst and one beat for each distinct burst, in ascending address
+        order.delete();
+        for (int l = 0; l < 8; l++)
+          if (mask[l] && !(lane_burst[l] inside {order}))
+            order.push_back(lane_burst[l]);
+        order.sort();
+        foreach (order[j]) begin
+          logic [607:0] burst;
+          logic [287:0] beat;
+          burst = '0;
+          burst[3] = 1'b1;
+          burst[29:4] = order[j];
+          burst_mem[p * BURST_MAX + bursts] = burst;
+          bursts++;
+          beat = '0;
+          beat[9:0] = record[29:20];
+          beat[18] = j == order.size() - 1;
+          beat[31] = 1'b1;
+          for (int l = 0; l < 8; l++)
+            if (mask[l] && lane_burst[l] == order[j]) begin
+              beat[10 + l] = 1'b1;
+              beat[32 + 32 * l +: 32] = initial_word({order[j], lane_word[l]});
+            end
+          beat_mem[p * BEAT_MAX + beats] = beat;
+          beats++;
+        end
+      end
+      request_count[p] = requests;
+      burst_count[p] = bursts;
+      beat_count[p] = beats;
+    end
+  endtask
+
   task automatic run_random();
     load_set($sformatf("random_s%0d", seed), 0);
     driver_junk = 1;
@@ -1183,6 +1261,9 @@ module tb_emory_amc;
       rsp_mode[p] = 1;
     start_ports(4'hF, 1);
     wait_done(60000, "random");
+    make_spread_set(200);
+    start_ports(4'hF, 1);
+    wait_done(60000, "random, spread bursts");
     driver_junk = 0;
   endtask
 
