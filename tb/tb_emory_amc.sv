@@ -836,6 +836,10 @@ module tb_emory_amc;
     share_shadow[p] = value & 32'h7F;
     // a configuration write reaches the main domain within 10 ring cycles
     repeat (12) @(posedge ring_clk);
+
+    // the written share reads back, and the others keep their values
+    for (int q = 0; q < PORTS; q++)
+      ring_expect(OP_READ, REG_SHARE + 8'(q), 32'h0, OP_OK, share_shadow[q], $sformatf("SHARE%0d after a write of SHARE%0d", q, p));
   endtask
 
   // send flits in consecutive ring cycles and return their sample edges
@@ -1528,21 +1532,27 @@ module tb_emory_amc;
   endtask
 
   // reads of one port in flight under a long macro latency, bounded by its share and the reserve
-  task automatic share_in_flight(logic [31:0] share, longint want);
+  task automatic share_in_flight(int p, logic [31:0] share, longint want);
     longint prior;
     longint first;
-    ring_write_share(0, share);
+    for (int q = 0; q < PORTS; q++)
+      vector_source[q] = q == p ? 0 : -1;
+    load_set("ring_share", 0);
+    for (int q = 0; q < PORTS; q++)
+      vector_source[q] = q;
+    ring_write_share(p, share);
     latency_override = 300;
-    prior = total_reads[0];
-    start_ports(4'h1, 1);
+    prior = total_reads[p];
+    start_port(p, 1, 0);
     first = cycle;
-    while (total_reads[0] == prior && cycle < first + 100)
+    while (total_reads[p] == prior && cycle < first + 100)
       @(posedge clk);
     wait_cycles(150);
-    if (total_reads[0] - prior != want)
-      fail($sformatf("ring: share %0d let %0d reads be in flight, expected %0d", share, total_reads[0] - prior, want));
+    if (total_reads[p] - prior != want)
+      fail($sformatf("ring: share %0d of port %0d let %0d reads be in flight, expected %0d", share, p, total_reads[p] - prior,
+                     want));
     latency_override = 0;
-    wait_done(20000, $sformatf("share %0d", share));
+    wait_done(20000, $sformatf("share %0d of port %0d", share, p));
   endtask
 
   task automatic run_ring();
@@ -1685,10 +1695,14 @@ module tb_emory_amc;
     check_counters(t_burst - t_request - 40, t_burst - t_request, "ring, share 0");
 
     // shares bound the entries that a port holds, and alone it stops at the reserve of 16 free
-    share_in_flight(48, 48);
-    share_in_flight(100, 48);
-    share_in_flight(10, 10);
+    share_in_flight(0, 48, 48);
+    share_in_flight(0, 100, 48);
+    share_in_flight(0, 10, 10);
+
+    // another port's share after port 0's was written
+    share_in_flight(2, 20, 20);
     ring_write_share(0, 48);
+    ring_write_share(2, 48);
   endtask
 
   // directed cases
