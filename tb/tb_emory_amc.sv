@@ -1180,8 +1180,8 @@ module tb_emory_amc;
   endtask
 
   // reads whose enabled lanes fall in up to four bursts that differ in one or two address bits, so that
-  // every key bit of the sort network decides an order somewhere. Bit 25 of every burst is 1, which no
-  // vector set uses, so the data are the macro model's first values.
+  // every key bit of the sort network decides an order somewhere; bit 25 of every burst is 1, which no
+  // vector set uses, so the data are the macro model's first values
   task automatic make_spread_set(int requests);
     take_commands();
     set_name = "spread";
@@ -1369,8 +1369,8 @@ module tb_emory_amc;
   endtask
 
   // the return bus shared: the backlog ports drain reads from the return buffer when the only read of
-  // each other port comes back. Port p takes the requests of port source[p] of set[p], and a port
-  // outside the backlog sends request first[p] alone.
+  // each other port comes back; port p takes the requests of port source[p] of set[p], and a port
+  // outside the backlog sends request first[p] alone
   task automatic return_contention(int backlog, string set [PORTS], int source [PORTS], int first [PORTS]);
     longint held;
     longint prior [PORTS];
