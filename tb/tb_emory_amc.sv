@@ -174,6 +174,8 @@ module tb_emory_amc;
   int           beat_count [PORTS];
   bit           written_pair [logic [61:0]];
   string        set_name;
+  string        vector_set [PORTS];
+  int           vector_source [PORTS];
 
   // drivers
   bit     driver_on     [PORTS];
@@ -204,6 +206,8 @@ module tb_emory_amc;
   int     reads_accepted [PORTS];
   int     lasts_received [PORTS];
   longint return_cycles [PORTS][$];
+  longint last_latency [PORTS];
+  longint last_return [PORTS];
   int     cmd_port [longint];
   int     port_sequence[$];
   int     latency_max = 0;
@@ -284,6 +288,10 @@ module tb_emory_amc;
       first_accept[p] = -1;
       link_quiet[p] = 0;
       quiet_cycles[p] = 0;
+      vector_set[p] = "";
+      vector_source[p] = p;
+      last_latency[p] = -1;
+      last_return[p] = -1;
     end
   end
 
@@ -306,9 +314,13 @@ module tb_emory_amc;
         burst_mem[p * BURST_MAX + i] = '0;
       for (int i = 0; i < BEAT_MAX; i++)
         beat_mem[p * BEAT_MAX + i] = '0;
-      $readmemh(vector_path(set, p, "req"), request_mem, p * REQUEST_MAX);
-      $readmemh(vector_path(set, p, "burst"), burst_mem, p * BURST_MAX);
-      $readmemh(vector_path(set, p, "beat"), beat_mem, p * BEAT_MAX);
+      if (vector_source[p] >= 0) begin
+        string from;
+        from = vector_set[p] != "" ? vector_set[p] : set;
+        $readmemh(vector_path(from, vector_source[p], "req"), request_mem, p * REQUEST_MAX);
+        $readmemh(vector_path(from, vector_source[p], "burst"), burst_mem, p * BURST_MAX);
+        $readmemh(vector_path(from, vector_source[p], "beat"), beat_mem, p * BEAT_MAX);
+      end
       request_count[p] = 0;
       while (request_count[p] < REQUEST_MAX && request_mem[p * REQUEST_MAX + request_count[p]][11])
         request_count[p]++;
@@ -603,7 +615,9 @@ module tb_emory_amc;
             fail($sformatf("port %0d changed a beat that was not accepted", p));
         end else if (return_cycles[p].size() > 0) begin
           longint latency;
-          latency = cycle - return_cycles[p].pop_front();
+          last_return[p] = return_cycles[p].pop_front();
+          latency = cycle - last_return[p];
+          last_latency[p] = latency;
           if (measure_latency) begin
             latency_samples++;
             if (latency > latency_max)
@@ -822,6 +836,10 @@ module tb_emory_amc;
     share_shadow[p] = value & 32'h7F;
     // a configuration write reaches the main domain within 10 ring cycles
     repeat (12) @(posedge ring_clk);
+
+    // the written share reads back, and the others keep their values
+    for (int q = 0; q < PORTS; q++)
+      ring_expect(OP_READ, REG_SHARE + 8'(q), 32'h0, OP_OK, share_shadow[q], $sformatf("SHARE%0d after a write of SHARE%0d", q, p));
   endtask
 
   // send flits in consecutive ring cycles and return their sample edges
@@ -1161,6 +1179,84 @@ module tb_emory_amc;
       fail($sformatf("stream: rate %0.4f, expected %0.3f for WORDS_PER_PASS %0d", rate, want, words_per_pass));
   endtask
 
+  // reads whose enabled lanes fall in up to four bursts that differ in one or two address bits, so that
+  // every key bit of the sort network decides an order somewhere; bit 25 of every burst is 1, which no
+  // vector set uses, so the data are the macro model's first values
+  task automatic make_spread_set(int requests);
+    take_commands();
+    set_name = "spread";
+    written_pair.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      int bursts;
+      int beats;
+      for (int i = 0; i < REQUEST_MAX; i++)
+        request_mem[p * REQUEST_MAX + i] = '0;
+      for (int i = 0; i < BURST_MAX; i++)
+        burst_mem[p * BURST_MAX + i] = '0;
+      for (int i = 0; i < BEAT_MAX; i++)
+        beat_mem[p * BEAT_MAX + i] = '0;
+      bursts = 0;
+      beats = 0;
+      for (int i = 0; i < requests; i++) begin
+        logic [25:0]  pool [4];
+        logic [25:0]  lane_burst [8];
+        logic [3:0]   lane_word [8];
+        logic [25:0]  order [$];
+        logic [575:0] record;
+        logic [7:0]   mask;
+        int           flip [2];
+
+        pool[0] = {1'b1, 25'($urandom)};
+        flip[0] = $urandom_range(24);
+        flip[1] = $urandom_range(24);
+        pool[1] = pool[0] ^ (26'd1 << flip[0]);
+        pool[2] = pool[0] ^ (26'd1 << flip[1]);
+        pool[3] = pool[1] ^ (26'd1 << flip[1]);
+        mask = $urandom_range(1) ? 8'hFF : 8'($urandom_range(255, 1));
+        record = '0;
+        record[11] = 1'b1;
+        record[19:12] = mask;
+        record[29:20] = 10'($urandom);
+        for (int l = 0; l < 8; l++) begin
+          lane_burst[l] = pool[$urandom_range(3)];
+          lane_word[l] = 4'($urandom);
+          record[32 + 32 * l +: 32] = mask[l] ? {lane_burst[l], lane_word[l], 2'($urandom)} : $urandom;
+        end
+        request_mem[p * REQUEST_MAX + i] = record;
+
+        // one burst and one beat for each distinct burst, in ascending address
+        order.delete();
+        for (int l = 0; l < 8; l++)
+          if (mask[l] && !(lane_burst[l] inside {order}))
+            order.push_back(lane_burst[l]);
+        order.sort();
+        foreach (order[j]) begin
+          logic [607:0] burst;
+          logic [287:0] beat;
+          burst = '0;
+          burst[3] = 1'b1;
+          burst[29:4] = order[j];
+          burst_mem[p * BURST_MAX + bursts] = burst;
+          bursts++;
+          beat = '0;
+          beat[9:0] = record[29:20];
+          beat[18] = j == order.size() - 1;
+          beat[31] = 1'b1;
+          for (int l = 0; l < 8; l++)
+            if (mask[l] && lane_burst[l] == order[j]) begin
+              beat[10 + l] = 1'b1;
+              beat[32 + 32 * l +: 32] = initial_word({order[j], lane_word[l]});
+            end
+          beat_mem[p * BEAT_MAX + beats] = beat;
+          beats++;
+        end
+      end
+      request_count[p] = requests;
+      burst_count[p] = bursts;
+      beat_count[p] = beats;
+    end
+  endtask
+
   task automatic run_random();
     load_set($sformatf("random_s%0d", seed), 0);
     driver_junk = 1;
@@ -1169,6 +1265,9 @@ module tb_emory_amc;
       rsp_mode[p] = 1;
     start_ports(4'hF, 1);
     wait_done(60000, "random");
+    make_spread_set(200);
+    start_ports(4'hF, 1);
+    wait_done(60000, "random, spread bursts");
     driver_junk = 0;
   endtask
 
@@ -1269,11 +1368,87 @@ module tb_emory_amc;
     wait_done(20000, "rsp_stall, floor");
   endtask
 
+  // the return bus shared: the backlog ports drain reads from the return buffer when the only read of
+  // each other port comes back; port p takes the requests of port source[p] of set[p], and a port
+  // outside the backlog sends request first[p] alone
+  task automatic return_contention(int backlog, string set [PORTS], int source [PORTS], int first [PORTS]);
+    longint held;
+    longint prior [PORTS];
+    longint start;
+    longint released;
+    bit     waiting;
+    vector_set = set;
+    vector_source = source;
+    load_set(set[0], 0);
+    for (int p = 0; p < PORTS; p++) begin
+      vector_set[p] = "";
+      vector_source[p] = p;
+    end
+
+    // backlog behind stalled links
+    for (int p = 0; p < PORTS; p++)
+      prior[p] = total_reads[p];
+    for (int p = 0; p < PORTS; p++)
+      if (backlog >> p & 1) begin
+        rsp_mode[p] = 2;
+        start_port(p, 1, 0);
+      end
+    for (int p = 0; p < PORTS; p++)
+      if (backlog >> p & 1) begin
+        fill_until_still(p, 200, held);
+        $display("return contention: port %0d holds %0d reads behind its stalled link", p, held - prior[p]);
+      end
+
+    // one read of each other port
+    for (int p = 0; p < PORTS; p++) begin
+      prior[p] = total_reads[p];
+      if (!(backlog >> p & 1)) begin
+        start_port(p, 1, first[p]);
+        driver_total[p] = first[p] + 1;
+        burst_total[p] = first[p] + 1;
+        beat_total[p] = first[p] + 1;
+      end
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (!(backlog >> p & 1) && total_reads[p] == prior[p])
+          waiting = 1;
+    end while (waiting && cycle < start + 200);
+
+    // the backlogs start to drain well before the single reads return from the macro
+    wait_cycles(8);
+    for (int p = 0; p < PORTS; p++)
+      rsp_mode[p] = 0;
+    released = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (!(backlog >> p & 1) && beat_next[p] <= first[p])
+          waiting = 1;
+    end while (waiting && cycle < released + 2000);
+    for (int p = 0; p < PORTS; p++)
+      if (!(backlog >> p & 1)) begin
+        $display("return contention: port %0d's only read returned %0d cycles after rd_valid", p, last_latency[p]);
+        if (beat_next[p] <= first[p] || last_return[p] <= released || last_latency[p] > 11)
+          fail($sformatf("return contention: port %0d's only read returned %0d cycles after rd_valid at cycle %0d, links released at cycle %0d",
+                         p, last_latency[p], last_return[p], released));
+      end
+    wait_done(20000, "return contention");
+  endtask
+
   task automatic run_rsp_stall();
     load_set("rsp_stall", 0);
     stalled_phase(4'b0001, "rsp_stall, link 0 stalled");
     stalled_phase(4'b0101, "rsp_stall, links 0 and 2 stalled");
     stalled_floor();
+
+    // directed_full's read streams of ports 1 and 2 and the stream set's reads are never written
+    return_contention(4'b0101, '{"directed_full", "stream", "directed_full", "stream"}, '{1, 0, 2, 0}, '{0, 0, 0, 1});
+    return_contention(4'b1101, '{"directed_full", "ring_share", "directed_full", "stream"}, '{1, 0, 2, 0}, '{0, 0, 0, 0});
   endtask
 
   task automatic run_main_reset();
@@ -1357,21 +1532,27 @@ module tb_emory_amc;
   endtask
 
   // reads of one port in flight under a long macro latency, bounded by its share and the reserve
-  task automatic share_in_flight(logic [31:0] share, longint want);
+  task automatic share_in_flight(int p, logic [31:0] share, longint want);
     longint prior;
     longint first;
-    ring_write_share(0, share);
+    for (int q = 0; q < PORTS; q++)
+      vector_source[q] = q == p ? 0 : -1;
+    load_set("ring_share", 0);
+    for (int q = 0; q < PORTS; q++)
+      vector_source[q] = q;
+    ring_write_share(p, share);
     latency_override = 300;
-    prior = total_reads[0];
-    start_ports(4'h1, 1);
+    prior = total_reads[p];
+    start_port(p, 1, 0);
     first = cycle;
-    while (total_reads[0] == prior && cycle < first + 100)
+    while (total_reads[p] == prior && cycle < first + 100)
       @(posedge clk);
     wait_cycles(150);
-    if (total_reads[0] - prior != want)
-      fail($sformatf("ring: share %0d let %0d reads be in flight, expected %0d", share, total_reads[0] - prior, want));
+    if (total_reads[p] - prior != want)
+      fail($sformatf("ring: share %0d of port %0d let %0d reads be in flight, expected %0d", share, p, total_reads[p] - prior,
+                     want));
     latency_override = 0;
-    wait_done(20000, $sformatf("share %0d", share));
+    wait_done(20000, $sformatf("share %0d of port %0d", share, p));
   endtask
 
   task automatic run_ring();
@@ -1514,10 +1695,14 @@ module tb_emory_amc;
     check_counters(t_burst - t_request - 40, t_burst - t_request, "ring, share 0");
 
     // shares bound the entries that a port holds, and alone it stops at the reserve of 16 free
-    share_in_flight(48, 48);
-    share_in_flight(100, 48);
-    share_in_flight(10, 10);
+    share_in_flight(0, 48, 48);
+    share_in_flight(0, 100, 48);
+    share_in_flight(0, 10, 10);
+
+    // another port's share after port 0's was written
+    share_in_flight(2, 20, 20);
     ring_write_share(0, 48);
+    ring_write_share(2, 48);
   endtask
 
   // directed cases
