@@ -274,3 +274,58 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 11,328
      - ``top_signoff_run4.rst``
+   * - amc_slice, ``make signoff`` run 1
+     - 50fd5dd
+     - 2ffdcbf
+     - sign-off, SIGNOFF PASS
+     - +27.5 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - pass
+     - 6,219
+     - ``make_signoff_run1.rst``
+   * - emory_amc, ``make signoff`` run 1
+     - 50fd5dd
+     - 2ffdcbf
+     - sign-off, FAIL on record alone (a power figure recorded without the slices)
+     - +7.1 ps
+     - 0
+     - +19.8 ps
+     - 37
+     - pass
+     - 11,328
+     - ``make_signoff_run1.rst``
+   * - emory_amc, trial
+     - 50fd5dd
+     - notch pins 0.048 um in, band 13.5 um
+     - routed
+     - -40.4 ps routed
+     - not read
+     - +8.9 ps
+     - 28
+     - 277 at the notch
+     - 11,399
+     - ``top_route_closure.rst``
+   * - emory_amc, trial
+     - 50fd5dd
+     - 1272661
+     - routed, ECO, GDS
+     - +10.7 ps routed, +10.9 ps after the ECO round
+     - 0
+     - +20.4 ps
+     - 24
+     - none
+     - 11,369
+     - ``top_route_closure.rst``
+   * - emory_amc
+     - 50fd5dd
+     - beadedf
+     - routed, ECO, GDS; sign-off timing alone
+     - +22.9 ps after the ECO round, +13.2 ps on sign-off's extraction
+     - 0
+     - +20.4 ps, +19.8 ps on sign-off's extraction
+     - 24
+     - none
+     - 11,369
+     - ``top_route_closure.rst``

@@ -29,7 +29,7 @@ emory_amc,exceptions,10
 emory_amc,hold_slack_ns,0.019822
 emory_amc,max_delays_ns,16
 emory_amc,period_ns,1
-emory_amc,power_mw,148.646
+emory_amc,power_mw,348.028
 emory_amc,setup_slack_ns,0.007069
 emory_amc,synth_cells,29953
 emory_amc,timed_endpoints,63105
