@@ -20,19 +20,19 @@ def window_of(gds, columns, rows):
     layout.read(str(gds))
     top = layout.top_cell()
     die = top.dbbox()
-    xs, ys = [], []
+    width, height = die.width() / columns, die.height() / rows
+    places = []
     for info in layout.layer_infos():
         box = db.Region(top.begin_shapes_rec(layout.layer(info))).bbox().to_dtype(layout.dbu)
         # the window's own shapes are clipped to it; the boundary and long
-        # straps that stay whole are left out
-        if box.empty() or box.width() > 2.0 * die.width() / columns or box.height() > 2.0 * die.height() / rows:
+        # straps that stay whole are left out, and the place most layers
+        # agree on is taken, since a layer may hold a few shapes at one side
+        if box.empty() or box.width() > 2.0 * width or box.height() > 2.0 * height:
             continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if not xs:
+        places.append((int((box.center().x - die.left) / width), int((box.center().y - die.bottom) / height)))
+    if not places:
         fail(f"no clipped shape in {gds}")
-    column = int((statistics.median(xs) - die.left) / (die.width() / columns))
-    row = int((statistics.median(ys) - die.bottom) / (die.height() / rows))
+    column, row = statistics.mode(places)
     return min(column, columns - 1), min(row, rows - 1)
 
 
