@@ -59,6 +59,31 @@ given) inside the outline of the RTL freeze, so the strip cannot simply grow. Th
 needs fewer via stacks from the M7 straps in the strip, or a strip budget that counts them, and either changes the
 power grid or the floorplan heights, whose IR drop and timing would have to be measured again.
 
+The third attempt took the via stacks at their cause: under the east column (x = 173.1 to 333.4 um, below the
+slices), each rail kept the M2 to M7 stacks of every second strap of its net, alternating from rail to rail, so that
+10,870 of the 21,750 vias there went (each rail then fed every 21.6 um in place of 10.8 um). It was built from the
+floorplan to the end of routing from the same synthesis and slice views as the current flow (four threads, the
+router eight, 12 minutes), on a branch that was not merged:
+
+==================================  ==================  ==================
+Figure                              current flow        stacks thinned
+==================================  ==================  ==================
+overflow on the first global route  18                  35
+overflow before detailed routing    24 edges, 24 tracks 47 edges, 47 tracks
+of which at x = 300 to 320 um       8                   18
+setup after routing                 +10.7 ps            +0.8 ps
+router markers after routing        0                   0
+==================================  ==================  ==================
+
+The overflow did not fall: the placement moved with the grid, the strip's edges at x = 300 to 320 um, beside the
+corridor, took more than before, and new ones came under the west column and in the row channel. Counted on the
+current flow's placement, the strip holds 600 to 1,100 cells in each 20 um square from x = 60 to 380 um, no more at
+x = 300 to 320 um than elsewhere, so what fills those edges is the traffic between the hub east of the corridor and
+the slices' links, not the cells or the grid below them. The change was not taken into the flow, since it lost
+10 ps of setup and gained nothing. After three attempts the overflow stands at 24 edges of one track each, which the
+detailed router closes with no marker; starting detailed routing with none would need the strip's traffic split, for
+example a second path for the return bus over the corridor, which changes the floorplan and its timing.
+
 Results
 -------
 

@@ -1,10 +1,12 @@
-# usage: $PYTHON_EXE tests/checks/drc_coverage.py COLUMNS ROWS RUN_FOLDER [RUN_FOLDER ...]
-# Which of the die's COLUMNS x ROWS DRC windows the sampled draws of sign-off
-# runs have judged, and each draw's verdict on the rules it judges.
+# usage: $PYTHON_EXE tests/checks/drc_coverage.py WINDOW_UM RUN_FOLDER [RUN_FOLDER ...]
+# Which of the die's DRC windows (as many columns and rows as WINDOW_UM
+# squares would need, each an equal share of the die) the sampled
+# draws of sign-off runs have judged, and each draw's verdict on the rules it
+# judges.
 
 import json
+import math
 import pathlib
-import statistics
 import sys
 
 import klayout.db as db
@@ -15,35 +17,49 @@ def fail(message):
     sys.exit(1)
 
 
-def window_of(gds, columns, rows):
+def best_overlap(low, high):
+    """The unit interval [k, k + 1] that overlaps [low, high] most."""
+    return max(range(math.floor(low), math.ceil(high)), key=lambda k: min(high, k + 1) - max(low, k))
+
+
+def window_of(gds, size):
+    """The grid place of one window, or None where its clipped shapes are too
+    few to place it (a window over a black box, which holds only its pins)."""
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
     die = top.dbbox()
+    columns, rows = math.ceil(die.width() / size - 1e-6), math.ceil(die.height() / size - 1e-6)
     width, height = die.width() / columns, die.height() / rows
-    places = []
+    content = db.DBox()
     for info in layout.layer_infos():
         box = db.Region(top.begin_shapes_rec(layout.layer(info))).bbox().to_dtype(layout.dbu)
         # the window's own shapes are clipped to it; the boundary and long
-        # straps that stay whole are left out, and the place most layers
-        # agree on is taken, since a layer may hold a few shapes at one side
-        if box.empty() or box.width() > 2.0 * width or box.height() > 2.0 * height:
+        # straps that stay whole are left out
+        if box.empty() or box.width() > 1.5 * width or box.height() > 1.5 * height:
             continue
-        places.append((int((box.center().x - die.left) / width), int((box.center().y - die.bottom) / height)))
-    if not places:
+        content += box
+    if content.empty():
         fail(f"no clipped shape in {gds}")
-    column, row = statistics.mode(places)
-    return min(column, columns - 1), min(row, rows - 1)
+    if content.width() < 0.5 * min(width, die.width()) and content.height() < 0.5 * min(height, die.height()):
+        return None
+    # the clip keeps shapes that cross the window's edge, about 1 um round, so
+    # the window is the grid place that the clipped content overlaps most
+    column = best_overlap((content.left - die.left) / width, (content.right - die.left) / width)
+    row = best_overlap((content.bottom - die.bottom) / height, (content.top - die.bottom) / height)
+    return min(column, columns - 1), min(row, rows - 1), columns * rows
 
 
 def main():
-    if len(sys.argv) < 4:
-        fail("usage: drc_coverage.py COLUMNS ROWS RUN_FOLDER [RUN_FOLDER ...]")
-    columns, rows = int(sys.argv[1]), int(sys.argv[2])
+    if len(sys.argv) < 3:
+        fail("usage: drc_coverage.py WINDOW_UM RUN_FOLDER [RUN_FOLDER ...]")
+    size = float(sys.argv[1])
+    totals = set()
     judged = set()
+    unplaced = 0
     failed = False
-    print(f"{'draw':40s} {'windows':>8s} {'new':>5s} {'verdict':>8s}")
-    for folder in sys.argv[3:]:
+    print(f"{'draw':48s} {'windows':>8s} {'placed':>7s} {'new':>5s} {'verdict':>8s}")
+    for folder in sys.argv[2:]:
         drc = pathlib.Path(folder) / "drc"
         windows = sorted(drc.glob("window*.gds"))
         report = pathlib.Path(folder) / "report.json"
@@ -52,15 +68,22 @@ def main():
         check = json.loads(report.read_text()).get("checks", {}).get("drc")
         if check is None:
             fail(f"{report} has no drc check")
-        seen = {window_of(gds, columns, rows) for gds in windows}
-        if len(seen) != len(windows):
-            fail(f"{drc}: {len(windows)} windows map to {len(seen)} grid places")
+        places = [window_of(gds, size) for gds in windows]
+        totals |= {place[2] for place in places if place is not None}
+        places = [place and place[:2] for place in places]
+        seen = {place for place in places if place is not None}
+        if len(seen) != len(places) - places.count(None):
+            fail(f"{drc}: {len(places) - places.count(None)} placed windows map to {len(seen)} grid places")
         new = len(seen - judged)
         judged |= seen
+        unplaced += places.count(None)
         failed |= check["status"] != "pass"
-        print(f"{folder:40s} {len(windows):8d} {new:5d} {check['status']:>8s}")
-    total = columns * rows
-    print(f"judged {len(judged)} of {total} windows ({100.0 * len(judged) / total:.1f}%)")
+        print(f"{folder:48s} {len(windows):8d} {len(seen):7d} {new:5d} {check['status']:>8s}")
+    if len(totals) != 1:
+        fail(f"the draws are of dies of different window counts: {sorted(totals)}")
+    total = totals.pop()
+    print(f"judged {len(judged)} of {total} windows ({100.0 * len(judged) / total:.1f}%) by place; "
+          f"{unplaced} windows too sparse to place (over a black box) not counted")
     if failed:
         fail("a draw's drc check did not pass")
 
