@@ -235,7 +235,7 @@ switch $fault {
         set expect "routing layers"
         set faulty_def $def_file
         set faulty_flow [copy_flow]
-        edit_file $faulty_flow/place.tcl {^set_routing_layers -signal \S+} {set_routing_layers -signal M2-M9}
+        edit_file $faulty_flow/floorplan.tcl {^set_routing_layers -signal \S+} {set_routing_layers -signal M2-M9}
     }
     outline_box {
         set expect outline
