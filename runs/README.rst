@@ -329,3 +329,25 @@ figures of the last whole sign-off run that was recorded.
      - none
      - 11,369
      - ``top_route_closure.rst``
+   * - emory_amc, trial
+     - 50fd5dd
+     - via stacks thinned under the east column
+     - routed
+     - +0.8 ps routed
+     - 0
+     - +8.1 ps
+     - 47
+     - none
+     - not read
+     - ``top_route_closure.rst``
+   * - amc_slice, ``make signoff`` run 2
+     - 50fd5dd
+     - 00e109c
+     - sign-off, FAIL on faults alone (one fault's planting script stale), the top's run stopped
+     - +27.5 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - pass
+     - 6,219
+     - ``make_signoff_run2.rst``
