@@ -17,11 +17,6 @@ def fail(message):
     sys.exit(1)
 
 
-def best_overlap(low, high):
-    """The unit interval [k, k + 1] that overlaps [low, high] most."""
-    return max(range(math.floor(low), math.ceil(high)), key=lambda k: min(high, k + 1) - max(low, k))
-
-
 def window_of(gds, size):
     """The grid place of one window, or None where its clipped shapes are too
     few to place it (a window over a black box, which holds only its pins)."""
@@ -31,22 +26,33 @@ def window_of(gds, size):
     die = top.dbbox()
     columns, rows = math.ceil(die.width() / size - 1e-6), math.ceil(die.height() / size - 1e-6)
     width, height = die.width() / columns, die.height() / rows
-    content = db.DBox()
+    boxes = []
     for info in layout.layer_infos():
         box = db.Region(top.begin_shapes_rec(layout.layer(info))).bbox().to_dtype(layout.dbu)
         # the window's own shapes are clipped to it; the boundary and long
         # straps that stay whole are left out
         if box.empty() or box.width() > 1.5 * width or box.height() > 1.5 * height:
             continue
-        content += box
-    if content.empty():
+        boxes.append(box)
+    if not boxes:
         fail(f"no clipped shape in {gds}")
+    content = db.DBox()
+    for box in boxes:
+        content += box
     if content.width() < 0.5 * min(width, die.width()) and content.height() < 0.5 * min(height, die.height()):
         return None
-    # the clip keeps shapes that cross the window's edge, about 1 um round, so
-    # the window is the grid place that the clipped content overlaps most
-    column = best_overlap((content.left - die.left) / width, (content.right - die.left) / width)
-    row = best_overlap((content.bottom - die.bottom) / height, (content.top - die.bottom) / height)
+    # the clip keeps shapes that cross the window's edge, about 1 um round, and
+    # a black box beside it leaves part of the window empty, so the window is
+    # the grid place that the clipped layers' boxes overlap most, summed over
+    # the layers
+    def overlap(column, row):
+        cell = db.DBox(die.left + column * width, die.bottom + row * height,
+                       die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+        return sum((box & cell).area() for box in boxes)
+    candidates = [(column, row)
+                  for column in range(math.floor((content.left - die.left) / width), math.ceil((content.right - die.left) / width))
+                  for row in range(math.floor((content.bottom - die.bottom) / height), math.ceil((content.top - die.bottom) / height))]
+    column, row = max(candidates, key=lambda place: overlap(*place))
     return min(column, columns - 1), min(row, rows - 1), columns * rows
 
 
