@@ -351,3 +351,25 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 6,219
      - ``make_signoff_run2.rst``
+   * - amc_slice, ``make signoff`` run 3
+     - 50fd5dd
+     - 2868cba
+     - sign-off, SIGNOFF PASS; release run SIGNOFF PASS
+     - +27.5 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - pass
+     - 6,219
+     - ``make_signoff_run3.rst``, ``release_runs.rst``
+   * - emory_amc, ``make signoff`` run 3
+     - 50fd5dd
+     - 2868cba
+     - sign-off, SIGNOFF PASS
+     - +13.2 ps
+     - 0
+     - +19.8 ps
+     - 24
+     - pass
+     - 11,086
+     - ``make_signoff_run3.rst``

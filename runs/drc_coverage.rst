@@ -40,3 +40,28 @@ The ten draws of the slice judged 128 of its 170 windows (75.3%), each with no m
 return to windows judged before more often than an even draw would (ten even draws of 36 would reach about 154), so
 each adds less than the one before. The other 42 windows have had no DRC run. Markers in the
 11 rules that stock blocks break too are counted by the command and not judged.
+
+Top
+---
+
+=============  ======  =======  ======  ===========  ========  ===========
+Level          Seed    Windows  Placed  New windows  Verdict   Time
+=============  ======  =======  ======  ===========  ========  ===========
+emory_amc      0 (*)   360      352     352          clean     in run 3
+emory_amc      2       360      351     124          clean     2 h 34 min
+emory_amc      3       360      343     63           clean     3 h 8 min
+emory_amc      4       360      343     65           clean     2 h 6 min
+emory_amc      5       360      351     47           clean     1 h 38 min
+=============  ======  =======  ======  ===========  ========  ===========
+
+(*) the draw of ``make signoff`` run 3. Seeds 2 to 5 ran at ``-j 3`` to ``-j 5`` under ``nice -n 19`` beside the
+top's whole run.
+
+The five draws judged 651 of the top's 1,800 windows by place (36.2%), each with no marker in a judged rule, and 60
+further windows that hold only the pins of a black box (a memory or the macro) and cannot be placed. About 360 of
+the 1,800 windows lie in the notch, outside the die's L, so the draws have judged about 45% of the windows that hold
+layout. As at the slice, the draws return to windows judged before far more often than even draws would. Markers in
+the 15 rules that stock blocks break too are counted by the command and not judged.
+
+Open: neither die has been judged whole. The slice's 42 and the top's roughly 730 windows in the L that no draw has
+judged need further draws, and the top's draws take two to three hours each beside other work.
