@@ -155,3 +155,26 @@ The target then stopped at ``handoff-budgets``, because ``handoff/timing.mk`` wa
 ``budgets/`` and ``timing/`` were not written. The manifest of the other 45 files (1.05 GB) was written by running
 ``handoff/manifest.py`` on its own. ``make handoff-faults`` caught all 8 bad inputs of the table above. Nothing in
 the folder was read back by the chip's own tools, and the top's views were not compared with flat timing.
+
+Hand-off of make signoff run 3
+------------------------------
+
+``make handoff`` ran in the clean clone of commit 2868cba on the outputs of ``make signoff`` run 3, which signed off
+both levels (``runs/make_signoff_run3.rst``), from 04:51. The inputs check passed (both runs' verdict PASS, every
+layout file and view unchanged since the runs read them), and the folder holds the merged GDS of the top (347 MB),
+the joined netlist, the SPEF of each level at SS and FF, the views of ``amc_slice``, ``emory_amc`` (LEF with the
+outline of 6 corners and 143,712 um2, Liberty at SS, TT and FF, each written in a session of its own) and
+``hbm_mc_phy``, and the SDC of both levels.
+
+The budgets of ``func`` failed as on run 4's layout (``budgets/budgets_func_SS.log`` and ``_FF.log``): at SS every
+copy's burst outputs take far more than the 200 ps of external delay that the slice was signed off with (worst
+margins -473.9, -292.4, -404.0 and -395.8 ps for ``u_slice0`` to ``u_slice3``), and at FF the burst outputs of
+``u_slice1`` and ``u_slice2`` miss their hold budget by 25.7 and 5.8 ps, while ``u_slice0`` and ``u_slice3`` keep
+15.8 and 23.6 ps. Flat timing across both levels meets at every corner (own checks of run 3: setup +4.40 ps at SS,
+hold +9.06 ps at FF), so each path closes as a whole, but the slice's burst output budget does not describe its
+context: the slice's outputs arrive early enough that the top's long burst wires still fit. The next attempt is a
+burst output budget of each copy's context in the slice's constraints, which moves the slice's layout and needs a
+whole run.
+
+The ``shift`` budgets, the flat timing report by group and the manifest were still running when this record was
+committed, so their results are not recorded here.
