@@ -176,5 +176,7 @@ context: the slice's outputs arrive early enough that the top's long burst wires
 burst output budget of each copy's context in the slice's constraints, which moves the slice's layout and needs a
 whole run.
 
-The ``shift`` budgets, the flat timing report by group and the manifest were still running when this record was
-committed, so their results are not recorded here.
+The ``shift`` budgets give the same margins (the burst group is timed alike in both modes), and the target then
+stopped at the budgets' failure, so the flat timing report by group and the manifest were not written in this
+run; they were started on their own (``make -k handoff-timing handoff-manifest``) and had not finished when this
+record was committed, so they are not recorded here.
