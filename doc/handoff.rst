@@ -178,5 +178,22 @@ whole run.
 
 The ``shift`` budgets give the same margins (the burst group is timed alike in both modes), and the target then
 stopped at the budgets' failure, so the flat timing report by group and the manifest were not written in this
-run; they were started on their own (``make -k handoff-timing handoff-manifest``) and had not finished when this
-record was committed, so they are not recorded here.
+run; they were started on their own (``make -k handoff-timing handoff-manifest``). Its ``func`` sessions had
+ended when this record was committed (the ``shift`` sessions and the manifest had not, and are not recorded here).
+The worst setup path of each group at SS, from ``timing/flat_paths_func_SS.rpt``:
+
+==============  ==========  ==========================================================================================
+Group           Slack (ps)  Path
+==============  ==========  ==========================================================================================
+inside a slice  +81.99      ``u_coalescer.u_ingress.held_addr[155]`` to ``u_coalescer.u_sort.stage1[128]``, alike in
+                            all four copies
+slice to top    +86.43      ``u_slice2/u_read_reorder.returned_data[62]`` to ``scan_out[9]``
+top to slice    +4.40       ``scan_in[15]`` to the scan input of ``u_slice3/u_read_reorder.returned_data[190]``; next
+                            ``req1_wdata[53]`` to ``u_slice1`` (+6.29)
+top to macro    +133.50     ``u_hub.u_command_port.ready_sampled`` to ``u_phy/cmd_valid``
+macro to top    +334.47     ``u_phy/rd_valid`` to the capture gate's enable
+ring            +538.20     ``u_ring.u_link.config_index[1]`` to ``u_ring.u_config.g_share[3].value[3]``
+==============  ==========  ==========================================================================================
+
+The thin flat paths are the top's input ports into the slices' first registers: 320 to 345 ps of cells after the
+port's budget against a slice clock that arrives 58 to 95 ps earlier than the mean that the budget counts from.
