@@ -3,11 +3,13 @@ set sessions {func_SS func_FF shift_SS shift_FF}
 set header {slice group direction budget_max_ps budget_min_ps pins timed context_delay_ps margin_ps arrival_ps
     required_ps flat_slack_ps worst_pin}
 set failures 0
+set unread 0
 set verdicts {}
 
+# a session or figure that cannot be read, as against a margin that fails
 proc fail {message} {
     puts "FAIL budgets: $message"
-    incr ::failures
+    incr ::unread
 }
 
 # the last line of each session, then its groups
@@ -122,5 +124,8 @@ set channel [open $directory/budgets.rpt w]
 puts $channel [join $output \n]
 close $channel
 puts [join $verdicts \n]
-puts "[expr {$failures == 0 ? "PASS" : "FAIL"}] budgets: $failures failed, tables in $directory/budgets.rpt"
-exit [expr {$failures == 0 ? 0 : 1}]
+# exit 1 where every session was read and some margin fails, 2 where
+# something could not be read
+set total [expr {$failures + $unread}]
+puts "[expr {$total == 0 ? "PASS" : "FAIL"}] budgets: $total failed ($unread unread), tables in $directory/budgets.rpt"
+exit [expr {$unread > 0 ? 2 : ($failures > 0 ? 1 : 0)}]

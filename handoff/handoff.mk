@@ -31,18 +31,22 @@ HANDOFF_INPUTS = $(addprefix $(FLOW_TOP)/,final.gds final.v final.def 6_eco.odb)
 .PHONY: handoff handoff-inputs handoff-gds handoff-netlist handoff-parasitics handoff-view-constraints \
 	handoff-views handoff-constraints handoff-manifest
 
+# Every file is written and listed before the verdict: the budgets and the
+# flat timing write their tables whatever margins they find, and the target
+# then fails on any result that is not PASS.
 handoff: handoff-manifest
+	@$(MAKE) --no-print-directory handoff-results
 
 handoff-manifest: handoff-gds handoff-netlist handoff-parasitics handoff-views handoff-constraints \
-		handoff-budgets handoff-timing
+		handoff-budgets-reports handoff-timing-reports
 	$(HANDOFF_NICE) python3 handoff/manifest.py $(HANDOFF_OUT) $(FLOW_OUT) $(SIGNOFF_OUT) $(HANDOFF_FOLDERS) \
-		$(notdir $(wildcard $(HANDOFF_OUT)/budgets $(HANDOFF_OUT)/timing))
+		budgets timing
 
 # the budgets and flat timing come from handoff/timing.mk, without which the
 # hand-off is not whole
 -include handoff/timing.mk
 ifeq ($(wildcard handoff/timing.mk),)
-handoff-budgets handoff-timing:
+handoff-budgets handoff-timing handoff-budgets-reports handoff-timing-reports handoff-results:
 	@echo "FAIL $@: handoff/timing.mk is missing"; exit 1
 endif
 
@@ -124,7 +128,8 @@ include tools/handoff.mk
 # it fails on the item that it aims at. The pin fault is made in the abstract
 # of the last hand-off, so this runs after make handoff.
 HANDOFF_FAULTS_OUT ?= $(HANDOFF_OUT)_faults
-HANDOFF_FAULTS := missing_input changed_layout gds_top gds_memory netlist_modules outline_pin spef_level view_parasitics
+HANDOFF_FAULTS := missing_input changed_layout gds_top gds_memory netlist_modules outline_pin spef_level view_parasitics \
+	budgets_unread results_failed
 
 define handoff_fault
 	@status=0; ( $(3) ) > $(HANDOFF_FAULTS_OUT)/$(1).log 2>&1 || status=$$?; \
@@ -154,6 +159,12 @@ handoff-faults-setup:
 		> $(HANDOFF_FAULTS_OUT)/memory_renamed.v
 	sed '0,/RECT .*;/s//RECT  500 250 500.084 250.024 ;/' $(HANDOFF_OUT)/reports/emory_amc_box.lef \
 		> $(HANDOFF_FAULTS_OUT)/pin_in_notch.lef
+	mkdir -p $(HANDOFF_FAULTS_OUT)/budgets_unread $(HANDOFF_FAULTS_OUT)/failed_results/budgets $(HANDOFF_FAULTS_OUT)/failed_results/timing
+	cp $(HANDOFF_OUT)/budgets/budgets_*.log $(HANDOFF_OUT)/budgets/budgets_*.groups $(HANDOFF_FAULTS_OUT)/budgets_unread/
+	rm $(HANDOFF_FAULTS_OUT)/budgets_unread/budgets_func_SS.log
+	echo "PASS budgets: 0 failed (0 unread), tables in budgets/budgets.rpt" > $(HANDOFF_FAULTS_OUT)/failed_results/budgets/result.log
+	printf 'PASS flat paths func SS: 0 failed\nFAIL flat paths func FF: 1 failed\nPASS flat paths shift SS: 0 failed\nPASS flat paths shift FF: 0 failed\n' \
+		> $(HANDOFF_FAULTS_OUT)/failed_results/timing/result.log
 
 handoff-faults: handoff-faults-setup handoff-faults-views
 	$(call handoff_fault,missing_input,inputs:,python3 handoff/inputs.py $(HANDOFF_FAULTS_OUT)/flow $(SIGNOFF_OUT) \
@@ -171,5 +182,9 @@ handoff-faults: handoff-faults-setup handoff-faults-views
 		$(HANDOFF_FAULTS_OUT)/pin_in_notch.lef $(FLOW_TOP)/final.def $(HANDOFF_FAULTS_OUT)/pin_in_notch_out.lef)
 	$(call handoff_fault,spef_level,parasitics:,$(MAKE) --no-print-directory handoff-parasitics \
 		HANDOFF_OUT=$(HANDOFF_FAULTS_OUT)/out SIGNOFF_OUT=$(HANDOFF_FAULTS_OUT)/signoff)
+	$(call handoff_fault,budgets_unread,budgets: func_SS has no log,tclsh handoff/budgets_table.tcl \
+		$(HANDOFF_FAULTS_OUT)/budgets_unread)
+	$(call handoff_fault,results_failed,results: FAIL flat paths func FF,$(MAKE) --no-print-directory handoff-results \
+		HANDOFF_OUT=$(HANDOFF_FAULTS_OUT)/failed_results)
 	@echo "$$(grep -c '^CAUGHT' $(HANDOFF_FAULTS_OUT)/results) of $(words $(HANDOFF_FAULTS)) faults caught"
 	@test $$(grep -c '^CAUGHT' $(HANDOFF_FAULTS_OUT)/results) -eq $(words $(HANDOFF_FAULTS))

@@ -23,8 +23,8 @@ makers = [
     ("views/emory_amc_*.lib", "handoff/top_views.tcl, one corner a session, on the ECO stage's database and "
                               "sign-off run emory_amc's parasitics of the corner"),
     ("constraints/*.sdc", "constraints/ as committed"),
-    ("budgets/*", "make handoff-budgets"),
-    ("timing/*", "make handoff-timing"),
+    ("budgets/*", "make handoff-budgets-reports"),
+    ("timing/*", "make handoff-timing-reports"),
     ("reports/view_constraints/*.sdc", "constraints/ without set_driving_cell, for the top's views"),
     ("reports/*", "checks and logs of make handoff"),
 ]
@@ -84,6 +84,21 @@ for level in ("amc_slice", "emory_amc"):
     runs.append((level, f"signoff {run.get('version')}", run.get("verdict"),
                  f"{checks} reported, failed: {', '.join(failed) or 'none'}, {len(not_run)} not run"))
 
+# the result lines of the budgets and the flat paths, which the manifest
+# repeats whatever they say; a report folder without them is no hand-off
+results = []
+for folder in ("budgets", "timing"):
+    if folder not in folders:
+        continue
+    path = os.path.join(handoff_out, folder, "result.log")
+    if not os.path.isfile(path):
+        sys.exit(f"no result lines in {path}")
+    with open(path) as text:
+        found = [line.strip() for line in text if line.startswith(("PASS ", "FAIL "))]
+    if not found:
+        sys.exit(f"no result lines in {path}")
+    results += found
+
 time = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 lines = [
     "Emory-AMC hand-off",
@@ -105,6 +120,10 @@ lines = [
 ]
 for level, command, verdict, checks in runs:
     lines += [f"   * - ``{level}``", f"     - {command}", f"     - {verdict}", f"     - {checks}"]
+if results:
+    lines += ["", "Budgets and flat timing", "-----------------------", "",
+              "The result lines of ``budgets/result.log`` and ``timing/result.log``, as written:", "", "::", ""]
+    lines += [f"    {line}" for line in results]
 lines += [
     "",
     "Files",

@@ -37,23 +37,53 @@ $(HANDOFF_OUT)/budgets/budgets_%.log: handoff/budgets.tcl $(HANDOFF_SCRIPTS) $(H
 $(HANDOFF_OUT)/timing/flat_paths_%.log: handoff/flat_paths.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_INPUTS)
 	$(call handoff_session,handoff/flat_paths.tcl,flat paths)
 
-# the tables are written whatever the sessions found; the target fails on any
-# FAIL line or missing result
-handoff-budgets:
+# The tables are written whatever the sessions found. The -reports targets
+# fail only where a session ended without its result or a table could not be
+# written; handoff-budgets and handoff-timing fail as well on any FAIL result,
+# which handoff-results then repeats after the manifest.
+.PHONY: handoff-budgets-reports handoff-timing-reports handoff-results
+
+handoff-budgets-reports:
 	@mkdir -p $(HANDOFF_OUT)/budgets; status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_JOBS) $(BUDGET_LOGS) > $(HANDOFF_OUT)/budgets/sessions.log 2>&1 \
 		|| { status=1; tail -20 $(HANDOFF_OUT)/budgets/sessions.log; }; \
-	tclsh handoff/budgets_table.tcl $(HANDOFF_OUT)/budgets || status=1; \
+	table=0; tclsh handoff/budgets_table.tcl $(HANDOFF_OUT)/budgets > $(HANDOFF_OUT)/budgets/result.log 2>&1 || table=$$?; \
+	cat $(HANDOFF_OUT)/budgets/result.log; \
+	case $$table in 0|1) ;; *) echo "FAIL budgets: the tables could not be written (exit $$table)"; status=1;; esac; \
 	exit $$status
 
-handoff-timing:
+handoff-timing-reports:
 	@mkdir -p $(HANDOFF_OUT)/timing; status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_JOBS) $(FLAT_PATH_LOGS) > $(HANDOFF_OUT)/timing/sessions.log 2>&1 \
 		|| { status=1; tail -20 $(HANDOFF_OUT)/timing/sessions.log; }; \
+	rm -f $(HANDOFF_OUT)/timing/result.log; \
 	for session in $(HANDOFF_SESSIONS); do \
 		log=$(HANDOFF_OUT)/timing/flat_paths_$$session.log; \
 		grep -E '^(PASS|FAIL) ' $$log 2>/dev/null | grep -v ' query ' || true; \
-		tail -1 $$log 2>/dev/null | grep -qE '^PASS flat paths [a-z]+ [A-Z]+: 0 failed$$' || status=1; \
+		tail -1 $$log 2>/dev/null | grep -E '^(PASS|FAIL) flat paths [a-z]+ [A-Z]+: [0-9]+ failed$$' >> $(HANDOFF_OUT)/timing/result.log \
+			|| { echo "FAIL flat paths $$session: no result"; status=1; }; \
 		test -s $(HANDOFF_OUT)/timing/flat_paths_$$session.rpt || { echo "FAIL flat paths $$session: no report"; status=1; }; \
 	done; \
 	exit $$status
+
+# every result line of both reports, which must all say PASS with nothing failed
+handoff-results:
+	@status=0; \
+	for result in $(HANDOFF_OUT)/budgets/result.log $(HANDOFF_OUT)/timing/result.log; do \
+		test -s $$result || { echo "FAIL results: no $$result"; status=1; continue; }; \
+	done; \
+	tail -1 $(HANDOFF_OUT)/budgets/result.log 2>/dev/null | grep -qE '^PASS budgets: 0 failed' \
+		|| { echo "FAIL results: $$(tail -1 $(HANDOFF_OUT)/budgets/result.log 2>/dev/null)"; status=1; }; \
+	test "$$(grep -cE '^PASS flat paths [a-z]+ [A-Z]+: 0 failed$$' $(HANDOFF_OUT)/timing/result.log 2>/dev/null)" = $(words $(HANDOFF_SESSIONS)) \
+		|| { grep -vE '^PASS ' $(HANDOFF_OUT)/timing/result.log 2>/dev/null | sed 's/^/FAIL results: /'; \
+			echo "FAIL results: flat paths of $(words $(HANDOFF_SESSIONS)) sessions did not all pass"; status=1; }; \
+	test $$status -eq 0 && echo "PASS results: budgets and flat paths of $(words $(HANDOFF_SESSIONS)) sessions"; \
+	exit $$status
+
+handoff-budgets: handoff-budgets-reports
+	@tail -1 $(HANDOFF_OUT)/budgets/result.log | grep -qE '^PASS budgets: 0 failed' \
+		|| { echo "FAIL handoff-budgets: $$(tail -1 $(HANDOFF_OUT)/budgets/result.log)"; exit 1; }
+
+handoff-timing: handoff-timing-reports
+	@test "$$(grep -cE '^PASS flat paths [a-z]+ [A-Z]+: 0 failed$$' $(HANDOFF_OUT)/timing/result.log)" = $(words $(HANDOFF_SESSIONS)) \
+		|| { echo "FAIL handoff-timing: not every session passed"; exit 1; }
