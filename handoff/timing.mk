@@ -10,9 +10,9 @@ FLAT_TOP ?= $(SIGNOFF_OUT)/emory_amc
 FLAT_SLICE ?= $(SIGNOFF_OUT)/amc_slice
 
 HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
-HANDOFF_INPUTS = $(foreach level,$(FLAT_TOP) $(FLAT_SLICE),$(level)/layout/final.v $(level)/parasitics/SS.spef \
+FLAT_INPUTS = $(foreach level,$(FLAT_TOP) $(FLAT_SLICE),$(level)/layout/final.v $(level)/parasitics/SS.spef \
 	$(level)/parasitics/FF.spef) $(FLAT_TOP)/layout/final.def
-HANDOFF_SCRIPTS = tests/checks/flat_design.tcl $(wildcard constraints/*.sdc)
+FLAT_SCRIPTS = tests/checks/flat_design.tcl $(wildcard constraints/*.sdc)
 BUDGET_LOGS = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_OUT)/budgets/budgets_$(session).log)
 FLAT_PATH_LOGS = $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_OUT)/timing/flat_paths_$(session).log)
 
@@ -31,10 +31,10 @@ define handoff_session
 		echo "FAIL $(2) $*: no result, exit $$status"; tail -5 $@; rm -f $@; exit 1; fi
 endef
 
-$(HANDOFF_OUT)/budgets/budgets_%.log: handoff/budgets.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_INPUTS)
+$(HANDOFF_OUT)/budgets/budgets_%.log: handoff/budgets.tcl $(FLAT_SCRIPTS) $(FLAT_INPUTS)
 	$(call handoff_session,handoff/budgets.tcl,budgets)
 
-$(HANDOFF_OUT)/timing/flat_paths_%.log: handoff/flat_paths.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_INPUTS)
+$(HANDOFF_OUT)/timing/flat_paths_%.log: handoff/flat_paths.tcl $(FLAT_SCRIPTS) $(FLAT_INPUTS)
 	$(call handoff_session,handoff/flat_paths.tcl,flat paths)
 
 # The tables are written whatever the sessions found. The -reports targets
