@@ -25,14 +25,16 @@ thread. Setup is read at SS and hold at FF.
 Target               Output in ``$(HANDOFF_OUT)`` (``build/handoff`` by default)
 ===================  ===================================================================================
 ``handoff-budgets``  ``budgets/budgets.rpt`` (one table a slice and mode), ``budgets_MODE_CORNER.groups``
-                     (worst figure of each group) and ``.pins.csv`` (every pin and edge)
+                     (worst figure of each group), ``.pins.csv`` (every pin and edge) and ``result.log``
 ``handoff-timing``   ``timing/flat_paths_MODE_CORNER.rpt``: the worst paths of each group in a summary
-                     table, then their full path reports
+                     table, then their full path reports; ``result.log``
 ===================  ===================================================================================
 
 Both targets run their four sessions at most two at a time (``HANDOFF_JOBS``) under ``nice -n 15``. A session
 stops with FAIL on a missing input, a timer error or a report line that it cannot parse. Reports are written even
-where figures fail, and the target then exits non-zero.
+where figures fail, and the target then exits non-zero. Within ``make handoff`` their ``-reports`` forms run
+instead, which fail only on a session without its result or a table that cannot be read, so that the manifest
+is written; the hand-off's last step then fails on any result that is not PASS.
 
 Port groups and budgets
 -----------------------
@@ -105,125 +107,71 @@ The mean clock arrival of the copies was 393.0, 410.0, 413.0 and 392.1 ps at SS 
 Budget results
 --------------
 
-The figures are from ``make handoff-budgets HANDOFF_OUT=build/handoff_trial`` on the outputs of the top's
-sign-off run 4 (routed top of flow 5aa0433) and the slice's rebuilt outputs in ``build/signoff/amc_slice``
-(routed netlist and parasitics of flow 62c5e03, slice run 8). Each table gives the worst pin of each group, in ps.
-"SS delay" is the delay that the context gives at SS, to set against the ``func`` budget above, and the hold
-margin at FF equals the delay that the context gives, since every minimum budget is 0.
+The figures are from ``make handoff`` at commit 655c82a, in a clean clone, on the outputs of ``make signoff`` run 3
+(the signed-off layouts of commit 2868cba, ``runs/make_signoff_run3.rst``). The hand-off's ``budgets/budgets.rpt``
+holds one table for each copy and mode; the table below gives, for each group in ``func``, the worst of the four
+copies (ps). "SS delay" is the delay that the context gives at SS, set against the ``func`` budget; "FF delay" is
+the least delay that the context gives at FF, which is the hold margin, since every minimum budget is 0.
 
-``u_slice0`` (FN, north-west):
+=================  ===  ======  ========  ========  ========  ========  ========
+Group              Dir  Budget  SS delay  Setup     FF delay  Slack SS  Slack FF
+                                          margin
+=================  ===  ======  ========  ========  ========  ========  ========
+request            in   650     767.5     -117.5    +29.1     +6.3      +44.4
+request ready      out  650     684.0     -34.0     +21.7     +95.9     +69.0
+return             out  650     697.1     -47.1     +18.4     +139.4    +31.7
+return ready       in   650     684.8     -34.8     +53.8     +19.2     +78.5
+arbiter request    out  350     581.1     -231.1    +117.8    +261.4    +132.2
+grant              in   350     506.3     -156.3    +73.0     +246.2    +123.3
+burst              out  200     673.9     -473.9    -25.7     +136.6    +9.1
+return bus         in   300     680.2     -380.2    +36.8     +137.6    +71.8
+return credit      out  350     589.0     -239.0    +106.6    +227.0    +133.1
+events             out  350     427.6     -77.6     +31.9     +254.0    +73.5
+reset              in   250     619.9     -369.9    +146.1    +208.1    +175.5
+scan in            in   750     788.8     -38.8     +39.6     +4.4      +69.0
+scan out           out  800     725.9     +74.1     +32.7     +86.4     +53.5
+=================  ===  ======  ========  ========  ========  ========  ========
 
-================  =========  =========  =========  =========  =========
-Group             SS delay   Setup      Hold       Slack SS   Slack FF
-                             margin     margin
-================  =========  =========  =========  =========  =========
-request           687.2      -37.2      -3.5       +101.5     +39.2
-request ready     540.9      +109.1     +45.5      +242.7     +93.5
-return            538.1      +111.9     +37.8      +293.5     +49.9
-return ready      592.0      +58.0      +28.1      +112.5     +53.6
-arbiter request   536.2      -186.2     +146.1     +305.3     +162.4
-grant             503.2      -153.2     +211.8     +263.4     +260.4
-burst             667.6      -467.6     +8.8       +144.5     +32.1
-return bus        632.2      -332.2     +119.5     +171.8     +148.1
-return credit     486.6      -136.6     +166.1     +328.5     +193.4
-events            258.0      +92.0      +96.2      +415.4     +137.2
-reset             614.0      -364.0     +297.6     +218.4     +320.0
-scan in           669.0      +81.0      +26.2      +107.8     +62.5
-scan out          548.3      +251.7     +52.8      +268.0     +77.4
-================  =========  =========  =========  =========  =========
+Every group of every copy has positive flat slack at both corners, in both modes, so the one slice abstract closes
+in all four contexts. The budgets do not hold: only the scan outputs keep their setup budget in every copy, and at
+FF the burst outputs of ``u_slice1`` and ``u_slice2`` must hold 25.7 and 5.8 ps longer than their budget of 0
+allows (``u_slice0`` and ``u_slice3`` keep +15.8 and +24.0 ps). Every session ended with FAIL on these margins (for
+example ``FAIL func SS u_slice0 budgets: worst margin -473.86 ps at bst_addr,bst_data,bst_mask,bst_valid,bst_write
+(bst_valid)``), so ``make handoff`` writes every file and then fails on the budgets' result. The ``shift`` budgets,
+which report the scan ports only, give the same figures for them. The copies' mean clock arrival was 422.6, 412.1,
+416.0 and 396.3 ps at SS and 246.2, 244.4, 252.9 and 240.8 ps at FF (``u_slice0`` to ``u_slice3``).
 
-``u_slice1`` (N, south-west):
+Two kinds of overrun stand behind these figures:
 
-================  =========  =========  =========  =========  =========
-Group             SS delay   Setup      Hold       Slack SS   Slack FF
-                             margin     margin
-================  =========  =========  =========  =========  =========
-request           727.0      -77.0      -6.1       +35.4      +9.3
-request ready     680.4      -30.4      +118.5     +99.9      +168.6
-return            722.9      -72.9      +103.4     +117.4     +121.0
-return ready      594.1      +55.9      +35.6      +113.6     +59.2
-arbiter request   529.4      -179.4     +119.7     +310.7     +134.3
-grant             330.2      +19.8      +117.9     +430.5     +162.8
-burst             466.2      -266.2     -28.7      +341.6     +1.7
-return bus        549.1      -249.1     +53.1      +233.6     +84.3
-return credit     522.9      -172.9     +174.2     +292.8     +200.3
-events            240.7      +109.3     +7.9       +538.0     +91.1
-reset             422.0      -172.0     +197.8     +408.5     +220.4
-scan in           663.8      +86.2      +18.9      +132.9     +39.3
-scan out          597.8      +202.2     +77.1      +220.5     +97.5
-================  =========  =========  =========  =========  =========
+- The spine groups (burst, arbiter request, grant, return bus, return credit, events, reset) take two to three
+  times their budget, and keep 137 to 261 ps of flat slack at SS, because every spine pin is registered at the pin
+  inside the slice: the slice uses little of the cycle that its budget reserved for it, and the top's wires to the
+  pair stages and the hub use the rest. These budgets were set before the top was laid out and were never brought
+  to the context.
+- The link inputs (request, return ready) and the scan inputs are thin as a whole: 4.4 to 19.2 ps of flat slack.
+  The worst request path (``req1_wdata[53]`` into ``u_slice1``, +6.29 ps) spends 206 ps in the top after the port's
+  500 ps budget (four buffers and the M7 link over ``u_slice0`` from the north edge) and 157 ps inside the slice in
+  two delay cells (the port buffer, an ``HB1xp67`` of 95 ps, and a hold buffer of 62 ps). The slice's hold repair
+  put them there because its minimum input budget is 0 from the mean arrival, while the context gives these pins
+  at least 29 ps at FF.
 
-``u_slice2`` (FN, south-east):
+One attempt at a new split was made on a trial build (not committed, not taken): every group's maximum budget set
+to the context's worst plus 12 to 50 ps (request 780, request ready 710, return 720, return ready 700, arbiter
+request 630, grant 560, burst 720, return bus 730, return credit 640, events 480, reset 670, scan in 800) and the
+minimum budgets of the link and scan inputs raised to 20 ps (30 ps for return ready in ``func``), with the burst
+outputs' minimum budget at -40 ps. The slice's flow then ended its route stage at -67.4 ps of setup (TNS -883.8
+ps, hold +8.0 ps), against +11.7 ps with the committed budgets. The misses are the clock-gate enables:
+``req_valid`` into the request gate (-67.4 ps) and ``rsp_ready`` into the return FIFO's gates (-25.8 to -33.4 ps).
+A gate's clock pin sits at the root of its branch, 140 ps ahead of the registers' mean arrival that the budgets
+count from, and the gate wants 67 ps of setup, so these pins cannot take their group's budget: at 780 ps the
+request gate's enable has 51 ps of logic and still misses. The context gives ``req_valid`` 643 to 691 ps and
+``rsp_ready`` 615 to 685 ps, with at least 23.6 and 19.2 ps of flat slack. A split that holds needs budgets of their own for
+these two pins, below their groups', and a faster top path for them and for the request data (the M7 links over
+the neighbouring slice), or the enables' paths shortened inside the slice. Both change the layout of each level
+and need a whole run.
 
-================  =========  =========  =========  =========  =========
-Group             SS delay   Setup      Hold       Slack SS   Slack FF
-                             margin     margin
-================  =========  =========  =========  =========  =========
-request           720.1      -70.1      -4.2       +56.0      +13.9
-request ready     714.1      -64.1      +137.0     +66.1      +186.8
-return            691.2      -41.2      +113.7     +135.1     +126.3
-return ready      595.3      +54.7      +31.8      +112.3     +55.0
-arbiter request   548.2      -198.2     +122.6     +290.7     +137.4
-grant             265.2      +84.8      +86.2      +490.7     +136.4
-burst             617.7      -417.7     -2.6       +185.9     +18.0
-return bus        545.2      -245.2     +37.3      +232.3     +71.5
-return credit     481.0      -131.0     +121.3     +332.2     +146.2
-events            370.9      -20.9      +84.4      +309.2     +121.7
-reset             310.8      -60.8      +123.3     +533.6     +152.1
-scan in           718.4      +31.6      +57.9      +70.6      +80.1
-scan out          769.2      +30.8      +173.6     +43.4      +201.1
-================  =========  =========  =========  =========  =========
-
-``u_slice3`` (N, north-east):
-
-================  =========  =========  =========  =========  =========
-Group             SS delay   Setup      Hold       Slack SS   Slack FF
-                             margin     margin
-================  =========  =========  =========  =========  =========
-request           699.3      -49.3      -5.6       +93.4      +33.5
-request ready     545.9      +104.1     +55.7      +238.9     +103.1
-return            609.6      +40.4      +66.9      +213.0     +79.8
-return ready      535.3      +114.7     +2.7       +172.3     +27.0
-arbiter request   589.9      -239.9     +159.6     +248.6     +175.4
-grant             419.9      -69.9      +153.8     +352.6     +199.9
-burst             587.5      -387.6     +31.1      +228.7     +54.0
-return bus        688.0      -388.0     +90.9      +123.4     +125.4
-return credit     384.1      -34.1      +84.3      +431.0     +111.1
-events            380.2      -30.2      +136.4     +287.8     +176.4
-reset             438.6      -188.6     +179.6     +385.4     +202.2
-scan in           731.9      +18.1      +47.7      +55.3      +71.5
-scan out          737.2      +62.8      +156.1     +87.6      +184.5
-================  =========  =========  =========  =========  =========
-
-In ``shift`` only the scan ports are reported, against the ``shift`` budgets.
-
-==========  ==========  =========  =========  =========  =========  =========
-Slice       Group       SS delay   Setup      Hold       Slack SS   Slack FF
-                                   margin     margin
-==========  ==========  =========  =========  =========  =========  =========
-u_slice0    scan in     4169.0     +81.0      +26.2      +5607.8    +62.5
-u_slice0    scan out    4048.3     +251.7     +52.8      +5768.0    +77.4
-u_slice1    scan in     4163.8     +86.2      +18.9      +5632.9    +39.3
-u_slice1    scan out    4097.8     +202.2     +77.1      +5720.5    +97.5
-u_slice2    scan in     4218.4     +31.6      +57.9      +5570.6    +80.1
-u_slice2    scan out    4269.2     +30.8      +173.6     +5543.4    +201.1
-u_slice3    scan in     4231.9     +18.1      +47.7      +5555.3    +71.5
-u_slice3    scan out    4237.2     +62.8      +156.1     +5587.6    +184.5
-==========  ==========  =========  =========  =========  =========  =========
-
-Every group of every copy has positive flat slack at both corners, so the one slice abstract closes in all four
-contexts. The budgets themselves do not hold. At SS the top uses far more than the slice's constraints leave it on
-the spine: the burst outputs take 466 to 668 ps against 200 ps, the return bus 545 to 688 ps against 300 ps,
-``rst_n`` 311 to 614 ps against 250 ps, and the request links overrun 650 ps by 37 to 77 ps. The copies still
-close because every spine pin is registered at the pin inside the slice, so the slice uses little of the cycle
-that its budget reserved for it. At FF the request inputs of every copy arrive 3.5 to 6.1 ps before the reference,
-and the burst outputs of ``u_slice1`` and ``u_slice2`` must hold 28.7 and 2.6 ps longer than the budget allows.
-The thinnest flat hold is +1.7 ps through the burst outputs of ``u_slice1``.
-
-Each session ended with FAIL on these negative margins (for example ``FAIL func SS u_slice0 budgets: worst margin
--467.63 ps at bst_addr,bst_data,bst_mask,bst_valid,bst_write (bst_valid), FN at (1188, 185490)``), so
-``make handoff-budgets`` exits non-zero until the slice's budgets or the top's wiring change. Neither was changed
-here.
+The trial run of ``make handoff`` at commit b3f4d8e, on the top of sign-off run 4 (flow 5aa0433) and the slice
+of flow 62c5e03, gave the same picture (burst -467.6 ps at SS, ``u_slice1`` burst hold -28.7 ps at FF).
 
 Flat paths by group
 -------------------
@@ -251,68 +199,71 @@ for the crossings, which are bounded without clock latency). The note names the 
 Flat path results
 -----------------
 
-The figures are from ``make handoff-timing HANDOFF_OUT=build/handoff_trial`` on the same outputs as the budgets.
-The worst path of each group:
+The figures are from ``make handoff`` at commit 655c82a on the outputs of ``make signoff`` run 3, the same run as
+the budgets. The worst path of each group, with its cell, wire and clock skew sums (ps):
 
-=====  ======  ===============  =========  =====  ========================================================================
-Mode   Corner  Group            Slack      Note   Start and end
-=====  ======  ===============  =========  =====  ========================================================================
-func   SS      inside a slice   +81.99     cell   ``u_slice0/u_coalescer.u_ingress.held_addr[155]$_DFF_P_/QN``
-                                                  ``u_slice0/u_coalescer.u_sort.stage1[128]$_DFF_P_/D``
-func   SS      slice to top     +43.39     cell   ``u_slice2/u_read_reorder.returned_data[199]$_DFF_P_/QN``
-                                                  ``scan_out[10]``
-func   SS      top to slice     +35.44     cell   ``req1_wdata[70]``
-                                                  ``u_slice1/u_coalescer.u_ingress.held_wdata[70]$_DFF_P_/D``
-func   SS      top to macro     +142.61    cell   ``u_hub.u_command_port.wr_data[479]$_DFF_P_/QN``
-                                                  ``u_phy/wr_data[479]``
-func   SS      macro to top     +202.88    cell   ``u_phy/rd_valid``
-                                                  ``u_hub.u_capture_gate.u_icg/ENA``
-func   SS      ring             +551.15    cell   ``u_ring.u_link.config_index[1]$_DFFE_PP_/QN``
-                                                  ``u_ring.u_config.g_share[2].value[2]$_SDFFE_PP0P_/D``
-func   FF      inside a slice   +9.06      cell   ``u_slice0/u_coalescer.u_reorder.g_slice[0].data[197]$_DFF_P_/QN``
-                                                  ``u_slice0/u_coalescer.u_reorder.g_slice[1].data[143]$_DFF_P_/SI``
-func   FF      slice to top     +1.72      cell   ``u_slice1/u_burst_queue.bst_addr[2]$_DFF_P_/QN``
-                                                  ``u_pair_west.burst_addr[2]$_DFF_P_/D``
-func   FF      top to slice     +9.32      cell   ``req1_addr[105]``
-                                                  ``u_slice1/u_coalescer.u_ingress.held_addr[97]$_DFF_P_/D``
-func   FF      top to macro     +51.21     cell   ``u_hub.u_command_port.wr_data[80]$_DFF_P_/QN``
-                                                  ``u_phy/wr_data[80]``
-func   FF      macro to top     +156.10    cell   ``u_phy/rd_data[91]``
-                                                  ``u_hub.capture_data[91]$_DFF_P_/D``
-func   FF      ring             +21.08     cell   ``u_ring.u_copy.g_count[16].copy[14]$_DFF_P_/QN``
-                                                  ``u_ring.u_copy.g_count[16].copy[9]$_DFF_P_/SI``
-shift  SS      inside a slice   +9081.99   cell   ``u_slice0/u_coalescer.u_ingress.held_addr[155]$_DFF_P_/QN``
-                                                  ``u_slice0/u_coalescer.u_sort.stage1[128]$_DFF_P_/D``
-shift  SS      slice to top     +5543.39   cell   ``u_slice2/u_read_reorder.returned_data[199]$_DFF_P_/QN``
-                                                  ``scan_out[10]``
-shift  SS      top to slice     +5535.44   cell   ``req1_wdata[70]``
-                                                  ``u_slice1/u_coalescer.u_ingress.held_wdata[70]$_DFF_P_/D``
-shift  SS      top to macro     +9142.61   cell   ``u_hub.u_command_port.wr_data[479]$_DFF_P_/QN``
-                                                  ``u_phy/wr_data[479]``
-shift  SS      macro to top     +9202.88   cell   ``u_phy/rd_valid``
-                                                  ``u_hub.u_capture_gate.u_icg/ENA``
-shift  SS      ring             +4671.09   cell   ``ring_in_data[33]``
-                                                  ``u_ring.u_access.ring_out_data[31]$_SDFF_PP0_/D``
-shift  FF      inside a slice   +9.06      cell   ``u_slice0/u_coalescer.u_reorder.g_slice[0].data[197]$_DFF_P_/QN``
-                                                  ``u_slice0/u_coalescer.u_reorder.g_slice[1].data[143]$_DFF_P_/SI``
-shift  FF      slice to top     +1.72      cell   ``u_slice1/u_burst_queue.bst_addr[2]$_DFF_P_/QN``
-                                                  ``u_pair_west.burst_addr[2]$_DFF_P_/D``
-shift  FF      top to slice     +9.32      cell   ``req1_addr[105]``
-                                                  ``u_slice1/u_coalescer.u_ingress.held_addr[97]$_DFF_P_/D``
-shift  FF      top to macro     +51.21     cell   ``u_hub.u_command_port.wr_data[80]$_DFF_P_/QN``
-                                                  ``u_phy/wr_data[80]``
-shift  FF      macro to top     +156.10    cell   ``u_phy/rd_data[91]``
-                                                  ``u_hub.capture_data[91]$_DFF_P_/D``
-shift  FF      ring             +21.08     cell   ``u_ring.u_copy.g_count[16].copy[14]$_DFF_P_/QN``
-                                                  ``u_ring.u_copy.g_count[16].copy[9]$_DFF_P_/SI``
-=====  ======  ===============  =========  =====  ========================================================================
+=====  ======  ===============  =========  =====  =======  ======  =======  ==========================================================================
+Mode   Corner  Group            Slack      Note   Cell     Wire    Skew     Start and end
+=====  ======  ===============  =========  =====  =======  ======  =======  ==========================================================================
+func   SS      inside a slice   +81.99     cell   818.24   6.14    -30.30   ``u_slice0/u_coalescer.u_ingress.held_addr[155]$_DFF_P_/QN``
+                                                                            ``u_slice0/u_coalescer.u_sort.stage1[128]$_DFF_P_/D``
+func   SS      slice to top     +86.43     cell   332.21   51.85   0.50     ``u_slice2/u_read_reorder.returned_data[62]$_DFF_P_/QN``
+                                                                            ``scan_out[9]``
+func   SS      top to slice     +4.40      cell   344.89   22.64   -80.96   ``scan_in[15]``
+                                                                            ``u_slice3/u_read_reorder.returned_data[190]$_DFF_P_/SI``
+func   SS      top to macro     +133.50    cell   565.28   20.35   -70.87   ``u_hub.u_command_port.ready_sampled$_DFF_P_/QN``
+                                                                            ``u_phy/cmd_valid``
+func   SS      macro to top     +334.47    cell   449.01   27.56   -90.64   ``u_phy/rd_valid``
+                                                                            ``u_hub.u_capture_gate.u_icg/ENA``
+func   SS      ring             +538.20    cell   412.40   7.18    -        ``u_ring.u_link.config_index[1]$_DFFE_PP_/QN``
+                                                                            ``u_ring.u_config.g_share[3].value[3]$_SDFFE_PP0P_/D``
+func   FF      inside a slice   +9.06      cell   38.74    0.08    13.60    ``u_slice0/u_coalescer.u_reorder.g_slice[0].data[197]$_DFF_P_/QN``
+                                                                            ``u_slice0/u_coalescer.u_reorder.g_slice[1].data[143]$_DFF_P_/SI``
+func   FF      slice to top     +9.09      cell   73.13    2.50    54.11    ``u_slice1/u_burst_queue.bst_addr[21]$_DFF_P_/QN``
+                                                                            ``u_pair_west.burst_addr[21]$_DFF_P_/D``
+func   FF      top to slice     +44.39     cell   90.12    2.67    36.45    ``req2_addr[140]``
+                                                                            ``u_slice2/u_coalescer.u_ingress.held_addr[130]$_DFF_P_/D``
+func   FF      top to macro     +46.71     cell   54.25    0.81    -29.66   ``u_hub.u_command_port.wr_data[80]$_DFF_P_/QN``
+                                                                            ``u_phy/wr_data[80]``
+func   FF      macro to top     +164.65    cell   233.51   0.25    56.14    ``u_phy/rd_data[51]``
+                                                                            ``u_hub.capture_data[51]$_DFF_P_/D``
+func   FF      ring             +20.33     cell   36.32    0.12    3.17     ``u_ring.u_copy.g_count[1].copy[18]$_DFF_P_/QN``
+                                                                            ``u_ring.u_copy.g_count[1].copy[19]$_DFF_P_/SI``
+shift  SS      inside a slice   +9081.99   cell   818.24   6.14    -30.30   ``u_slice0/u_coalescer.u_ingress.held_addr[155]$_DFF_P_/QN``
+                                                                            ``u_slice0/u_coalescer.u_sort.stage1[128]$_DFF_P_/D``
+shift  SS      slice to top     +5586.43   cell   332.21   51.85   0.50     ``u_slice2/u_read_reorder.returned_data[62]$_DFF_P_/QN``
+                                                                            ``scan_out[9]``
+shift  SS      top to slice     +5469.21   cell   258.68   9.87    -166.44  ``rsp0_ready``
+                                                                            ``u_slice0/u_return_fifo.entries[6].u_gate.u_icg/ENA``
+shift  SS      top to macro     +9139.24   cell   536.13   23.46   -91.19   ``u_hub.u_command_port.wr_data[107]$_DFF_P_/QN``
+                                                                            ``u_phy/wr_data[107]``
+shift  SS      macro to top     +9334.47   cell   449.01   27.56   -90.64   ``u_phy/rd_valid``
+                                                                            ``u_hub.u_capture_gate.u_icg/ENA``
+shift  SS      ring             +4614.76   cell   1236.72  40.56   -37.67   ``ring_in_data[32]``
+                                                                            ``u_ring.u_access.ring_out_data[28]$_SDFF_PP0_/D``
+shift  FF      inside a slice   +9.06      cell   38.74    0.08    13.60    ``u_slice0/u_coalescer.u_reorder.g_slice[0].data[197]$_DFF_P_/QN``
+                                                                            ``u_slice0/u_coalescer.u_reorder.g_slice[1].data[143]$_DFF_P_/SI``
+shift  FF      slice to top     +9.09      cell   73.13    2.50    54.11    ``u_slice1/u_burst_queue.bst_addr[21]$_DFF_P_/QN``
+                                                                            ``u_pair_west.burst_addr[21]$_DFF_P_/D``
+shift  FF      top to slice     +44.39     cell   90.12    2.67    36.45    ``req2_addr[140]``
+                                                                            ``u_slice2/u_coalescer.u_ingress.held_addr[130]$_DFF_P_/D``
+shift  FF      top to macro     +46.71     cell   54.25    0.81    -29.66   ``u_hub.u_command_port.wr_data[80]$_DFF_P_/QN``
+                                                                            ``u_phy/wr_data[80]``
+shift  FF      macro to top     +164.65    cell   233.51   0.25    56.14    ``u_phy/rd_data[51]``
+                                                                            ``u_hub.capture_data[51]$_DFF_P_/D``
+shift  FF      ring             +20.33     cell   36.32    0.12    3.17     ``u_ring.u_copy.g_count[1].copy[18]$_DFF_P_/QN``
+                                                                            ``u_ring.u_copy.g_count[1].copy[19]$_DFF_P_/SI``
+=====  ======  ===============  =========  =====  =======  ======  =======  ==========================================================================
 
 By the note's rule every reported path is dominated by its cell delays. On the hold paths across the boundary the
-clock skew comes close: the worst slice-to-top hold path (``u_slice1`` burst address into ``u_pair_west``, +1.72 ps)
-has 70.8 ps of cells against 58.3 ps of skew, and the worst top-to-slice hold path has 79.5 ps against 57.9 ps.
-The inside-slice paths have the same slack in all four copies to within 0.01 ps, since their clocks share the top's
-part of the tree and its pessimism is removed. The worst flat setup path of the design, +28.74 ps inside the hub,
-lies in the top and is reported by the own flat timing check.
+clock skew comes close: the worst slice-to-top hold path (``u_slice1`` burst address into ``u_pair_west``, +9.09 ps)
+has 73.1 ps of cells against 54.1 ps of skew, and the worst top-to-slice hold path (+44.39 ps) 90.1 ps against
+36.5 ps. The thinnest setup paths are the top's input ports into the slices' first registers (``scan_in[15]`` into
+``u_slice3``, +4.40 ps, then ``req1_wdata[53]`` into ``u_slice1``, +6.29 ps), whose capture clock arrives 58 to 95 ps
+before the launch reference; the second is taken apart under "Budget results" above. They are the worst flat setup
+paths of the design, as the own flat timing check of run 3 also found. The inside-slice paths have the same slack
+in all four copies to within 0.01 ps, since their clocks share the top's part of the tree and its pessimism is
+removed. The ``shift`` hold figures at FF equal those of ``func``.
 
 Failing inputs and what was not run
 -----------------------------------
@@ -320,7 +271,9 @@ Failing inputs and what was not run
 Both sessions were run once with ``FLAT_TOP`` naming a folder without outputs, and each stopped with ``FAIL func
 SS inputs: could not run: missing input .../layout/final.v``. ``budgets_table.tcl`` was run once on a copy of the
 group files with one budget field replaced by ``garbled`` and failed with ``FAIL budgets: unparsed line in
-.../budgets_func_FF.groups``. The sessions read the top's sign-off outputs of run 4 and the slice's rebuilt
-outputs. They were not run on the outputs of a later whole sign-off run. The typical corner and the shift budgets
-of the link and spine ports were not reported. The budget figures leave out the slice's driving cell and output
-load models, as stated above.
+.../budgets_func_FF.groups``; on a budgets folder without the ``func`` SS session's log it fails with ``FAIL
+budgets: func_SS has no log or group file`` and exit 2 (could not read), and ``handoff-results`` fails on a
+flat-path result line that says FAIL; both are hand-off faults of ``make handoff-faults`` (``doc/handoff.rst``).
+The figures above are from the outputs of ``make signoff`` run 3; the trial at b3f4d8e read those of the top's
+sign-off run 4. The typical corner and the ``shift`` budgets of the link and spine ports were not reported. The
+budget figures leave out the slice's driving cell and output load models, as stated above.

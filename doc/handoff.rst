@@ -58,6 +58,12 @@ slice's views and the committed views and constraints must also be the ones that
 views must still match the stamp of the inputs that they were written from. The target then fails when
 ``handoff/timing.mk``, which gives the budgets and the flat timing, is absent.
 
+Every file is written and listed before the target gives its verdict. The budgets and the flat timing
+(``handoff-budgets-reports`` and ``handoff-timing-reports``) write their tables whatever margins they find, and fail
+only where a session ended without its result line or a table could not be read or written. The manifest then
+repeats their result lines, and the last step (``handoff-results``) fails the target on any of them that is not
+PASS. ``make handoff-budgets`` and ``make handoff-timing`` on their own fail on a FAIL result as well.
+
 A folder is rewritten whole by its step, so no file of an earlier hand-off stays behind. Other folders under
 ``HANDOFF_OUT`` are left alone and are not listed in the manifest.
 
@@ -129,6 +135,12 @@ only when it fails on the item that it aims at.
    * - view parasitics
      - the top's SS view timed on the slice's SPEF
      - FAIL parasitics SS
+   * - budgets read whole
+     - the budgets folder without the ``func`` SS session's log
+     - FAIL budgets: func_SS has no log
+   * - results of the hand-off
+     - a flat-path result that says FAIL among passing ones
+     - FAIL results: FAIL flat paths func FF
 
 Trial run
 ---------
@@ -153,47 +165,54 @@ top's views                 6 drivers without parasitics at each corner, none lo
 
 The target then stopped at ``handoff-budgets``, because ``handoff/timing.mk`` was not yet in the tree, so
 ``budgets/`` and ``timing/`` were not written. The manifest of the other 45 files (1.05 GB) was written by running
-``handoff/manifest.py`` on its own. ``make handoff-faults`` caught all 8 bad inputs of the table above. Nothing in
+``handoff/manifest.py`` on its own. ``make handoff-faults`` caught all 8 bad inputs that it then held. Nothing in
 the folder was read back by the chip's own tools, and the top's views were not compared with flat timing.
 
 Hand-off of make signoff run 3
 ------------------------------
 
-``make handoff`` ran in the clean clone of commit 2868cba on the outputs of ``make signoff`` run 3, which signed off
-both levels (``runs/make_signoff_run3.rst``), from 04:51. The inputs check passed (both runs' verdict PASS, every
-layout file and view unchanged since the runs read them), and the folder holds the merged GDS of the top (347 MB),
-the joined netlist, the SPEF of each level at SS and FF, the views of ``amc_slice``, ``emory_amc`` (LEF with the
-outline of 6 corners and 143,712 um2, Liberty at SS, TT and FF, each written in a session of its own) and
-``hbm_mc_phy``, and the SDC of both levels.
+``make handoff`` first ran in the clean clone of commit 2868cba on the outputs of ``make signoff`` run 3, which
+signed off both levels (``runs/make_signoff_run3.rst``). It wrote the GDS, netlist, SPEF, views and SDC, and then
+stopped at the budgets' failure, so the flat timing report and the manifest were not written by it. The target was
+changed so that every file is written and listed before the verdict (``Building it`` above), and its input list,
+which the budgets' own list of sign-off files had replaced since they were added (7 files were checked instead of
+30, and the wrong-level SPEF fault went uncaught), was given back its name.
 
-The budgets of ``func`` failed as on run 4's layout (``budgets/budgets_func_SS.log`` and ``_FF.log``): at SS every
-copy's burst outputs take far more than the 200 ps of external delay that the slice was signed off with (worst
-margins -473.9, -292.4, -404.0 and -395.8 ps for ``u_slice0`` to ``u_slice3``), and at FF the burst outputs of
-``u_slice1`` and ``u_slice2`` miss their hold budget by 25.7 and 5.8 ps, while ``u_slice0`` and ``u_slice3`` keep
-15.8 and 23.6 ps. Flat timing across both levels meets at every corner (own checks of run 3: setup +4.40 ps at SS,
-hold +9.06 ps at FF), so each path closes as a whole, but the slice's burst output budget does not describe its
-context: the slice's outputs arrive early enough that the top's long burst wires still fit. The next attempt is a
-burst output budget of each copy's context in the slice's constraints, which moves the slice's layout and needs a
-whole run.
+It then ran whole at commit 655c82a, in a clean clone whose ``build/flow``, ``build/signoff`` and ``build/views``
+are run 3's outputs, as ``make handoff HANDOFF_OUT=build/handoff``, from 06:29 to 07:03 (34 minutes, two threads
+under ``nice -n 15``, beside the top's release run and two DRC draws):
 
-The ``shift`` budgets give the same margins (the burst group is timed alike in both modes), and the target then
-stopped at the budgets' failure, so the flat timing report by group and the manifest were not written in this
-run; they were started on their own (``make -k handoff-timing handoff-manifest``). Its ``func`` sessions had
-ended when this record was committed (the ``shift`` sessions and the manifest had not, and are not recorded here).
-The worst setup path of each group at SS, from ``timing/flat_paths_func_SS.rpt``:
+==========================  ==============================================================================
+Step                        Result
+==========================  ==============================================================================
+inputs                      30 of 30 present; both runs' verdict PASS, every layout file and view unchanged
+                            since the runs read them; 12 committed inputs unchanged
+netlist                     ``amc_slice`` and ``emory_amc``, 4 instances of ``amc_slice`` with 34,599 cells
+                            each, 222,302 leaf instances of 211 masters, 32 memories, 1 macro
+GDS                         one top cell ``emory_amc``, 275 cells, 599.400 x 299.700 um on 47 layers; the
+                            merged slice has the outline, 683,957 instances and 400,954 shapes of its own GDS;
+                            memories and macro empty cells of their own names
+top's views                 SS, TT and FF each in a session of its own, 6 drivers without parasitics and none
+                            of them loaded; LEF with 20 obstructions cut back to an L of 6 corners, 143,712 um2
+budgets                     every session read; FAIL on the margins (below)
+flat timing                 ``func`` and ``shift`` at SS and FF: PASS, 0 failed in each
+manifest                    70 files, 1.06 GB, commit 655c82a, tree clean
+verdict                     FAIL results: FAIL budgets: 4 failed (0 unread)
+==========================  ==============================================================================
 
-==============  ==========  ==========================================================================================
-Group           Slack (ps)  Path
-==============  ==========  ==========================================================================================
-inside a slice  +81.99      ``u_coalescer.u_ingress.held_addr[155]`` to ``u_coalescer.u_sort.stage1[128]``, alike in
-                            all four copies
-slice to top    +86.43      ``u_slice2/u_read_reorder.returned_data[62]`` to ``scan_out[9]``
-top to slice    +4.40       ``scan_in[15]`` to the scan input of ``u_slice3/u_read_reorder.returned_data[190]``; next
-                            ``req1_wdata[53]`` to ``u_slice1`` (+6.29)
-top to macro    +133.50     ``u_hub.u_command_port.ready_sampled`` to ``u_phy/cmd_valid``
-macro to top    +334.47     ``u_phy/rd_valid`` to the capture gate's enable
-ring            +538.20     ``u_ring.u_link.config_index[1]`` to ``u_ring.u_config.g_share[3].value[3]``
-==============  ==========  ==========================================================================================
+The budgets fail as on run 4's layout: at SS every copy's burst outputs take far more than the 200 ps of external
+delay that the slice was signed off with (worst margins -473.9, -292.4, -404.0 and -395.8 ps for ``u_slice0`` to
+``u_slice3``), and at FF the burst outputs of ``u_slice1`` and ``u_slice2`` miss their hold budget by 25.7 and 5.8
+ps, while ``u_slice0`` and ``u_slice3`` keep 15.8 and 24.0 ps. ``shift`` gives the same margins. Every flat path
+meets, at every corner and in both modes (worst setup +4.40 ps at SS, ``scan_in[15]`` into ``u_slice3``; worst hold
++9.06 ps at FF inside the slices, +9.09 ps from ``u_slice1``'s burst outputs into ``u_pair_west``), so each copy
+closes as a whole in its context, but the slice's budgets do not describe that context. ``doc/budgets.rst`` gives
+the tables, the causes and the one attempt at a new split, which the slice's clock-gate enables defeated.
 
-The thin flat paths are the top's input ports into the slices' first registers: 320 to 345 ps of cells after the
-port's budget against a slice clock that arrives 58 to 95 ps earlier than the mean that the budget counts from.
+``make handoff-faults`` then caught 10 of its 10 bad inputs, the two new ones included (``budgets_unread``: ``FAIL
+budgets: func_SS has no log or group file``; ``results_failed``: ``FAIL results: FAIL flat paths func FF: 1
+failed``; ``spef_level``, which had gone uncaught under the replaced input list, now ``FAIL parasitics: ... is not
+of emory_amc``).
+
+Nothing in the folder was read back by the chip's own tools, and the top's views were not compared with flat
+timing.

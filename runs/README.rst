@@ -373,3 +373,14 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 11,086
      - ``make_signoff_run3.rst``
+   * - amc_slice, trial
+     - 50fd5dd
+     - 2868cba with every port budget raised to the top's context (``doc/budgets.rst``)
+     - routed (flow's route stage)
+     - -67.4 ps
+     - -883.8 ps
+     - +8.0 ps
+     - 0
+     - not run
+     - 6,417
+     - ``../doc/budgets.rst``
