@@ -170,6 +170,17 @@ these two pins, below their groups', and a faster top path for them and for the 
 the neighbouring slice), or the enables' paths shortened inside the slice. Both change the layout of each level
 and need a whole run.
 
+A second trial followed that split, on the same trial build: ``req_valid`` at 700 ps and ``rsp_ready`` at 660 ps,
+every other budget as in the first trial. The slice's flow ended its route stage at -1.8 ps (TNS -2.6 ps, hold +8.1
+ps, 6,284 um2 of cells), and ``signoff run signoff/amc_slice.toml --only parasitics,slack,corners`` on it gave setup
+-4.5 ps at SS (three endpoints: ``ret_data[217]``, ``ret_data[220]`` and ``ret_valid`` into the returned-data gate,
+at the return bus's 730 ps) and hold +7.2 ps at FF. The top built on that slice (flow to its ECO stage, overflow 19
+at the start of detailed routing against 24) gave +13.6 ps of setup at SS and +19.6 ps of hold at FF in
+``signoff run signoff/emory_amc.toml --only parasitics,slack``, timed by the trial slice's views. The budgets in the
+new context were not measured. On run 3's context a return-bus budget of 710 ps would still leave 30 ps, but
+``rsp_ready`` at 660 ps is 25 ps short of the 685 ps that ``u_slice0``'s copy is given, so the top's return-ready
+wiring must gain that too. Neither trial is committed; the next attempt starts from the second, in a whole run.
+
 The trial run of ``make handoff`` at commit b3f4d8e, on the top of sign-off run 4 (flow 5aa0433) and the slice
 of flow 62c5e03, gave the same picture (burst -467.6 ps at SS, ``u_slice1`` burst hold -28.7 ps at FF).
 

@@ -384,3 +384,36 @@ figures of the last whole sign-off run that was recorded.
      - not run
      - 6,417
      - ``../doc/budgets.rst``
+   * - amc_slice, trial 2
+     - 50fd5dd
+     - as trial 1, with ``req_valid`` at 700 ps and ``rsp_ready`` at 660 ps
+     - routed; sign-off timing alone
+     - -1.8 ps routed, -4.5 ps on sign-off's extraction
+     - -2.6 ps routed
+     - +8.1 ps, +7.2 ps on sign-off's extraction
+     - 0
+     - not run
+     - 6,284
+     - ``../doc/budgets.rst``
+   * - emory_amc, trial on slice trial 2
+     - 50fd5dd
+     - 2868cba
+     - routed, ECO; sign-off timing alone
+     - +12.2 ps after the ECO round, +13.6 ps on sign-off's extraction
+     - 0
+     - +19.9 ps, +19.6 ps on sign-off's extraction
+     - 19
+     - not run
+     - not read
+     - ``../doc/budgets.rst``
+   * - emory_amc, release run
+     - 50fd5dd
+     - da7b49b (layout of run 3)
+     - release sign-off, SIGNOFF PASS
+     - +13.2 ps
+     - 0
+     - +19.8 ps
+     - 24
+     - pass
+     - 11,086
+     - ``release_runs.rst``

@@ -52,16 +52,20 @@ emory_amc      2       360      351     124          clean     2 h 34 min
 emory_amc      3       360      343     63           clean     3 h 8 min
 emory_amc      4       360      343     65           clean     2 h 6 min
 emory_amc      5       360      351     47           clean     1 h 38 min
+emory_amc      6       360      352     41           clean     3 h 29 min
+emory_amc      7       360      351     34           clean     3 h 26 min
 =============  ======  =======  ======  ===========  ========  ===========
 
 (*) the draw of ``make signoff`` run 3. Seeds 2 to 5 ran at ``-j 3`` to ``-j 5`` under ``nice -n 19`` beside the
-top's whole run.
+top's whole run; seeds 6 and 7 at ``-j 2`` under ``nice -n 19`` beside the top's release run, on run 3's GDS (MD5
+5e82e1a3e20b396140919fedc9bc0898).
 
-The five draws judged 651 of the top's 1,800 windows by place (36.2%), each with no marker in a judged rule, and 60
-further windows that hold only the pins of a black box (a memory or the macro) and cannot be placed. About 360 of
-the 1,800 windows lie in the notch, outside the die's L, so the draws have judged about 45% of the windows that hold
-layout. As at the slice, the draws return to windows judged before far more often than even draws would. Markers in
-the 15 rules that stock blocks break too are counted by the command and not judged.
+The seven draws judged 726 of the top's 1,800 windows by place (40.3%), each with no marker in a judged rule, and
+77 further windows that hold only the pins of a black box (a memory or the macro) and cannot be placed. About 360
+of the 1,800 windows lie in the notch, outside the die's L, so the draws have judged about half of the windows that
+hold layout (726 of about 1,440). As at the slice, the draws return to windows judged before far more often than
+even draws would: the last two added 41 and 34 windows each. Markers in the 16 rules that stock blocks break too
+are counted by the command and not judged.
 
-Open: neither die has been judged whole. The slice's 42 and the top's roughly 730 windows in the L that no draw has
-judged need further draws, and the top's draws take two to three hours each beside other work.
+Open: neither die has been judged whole. The slice's 42 and the top's roughly 710 windows in the L that no draw has
+judged need further draws, and the top's draws take two to three and a half hours each beside other work.

@@ -25,5 +25,21 @@ Its figures equal those of the slice's row in ``runs/signoff.csv`` (setup +27.5 
 emory_amc
 ---------
 
-Not run. The top's release run needs ``runs/signoff.csv`` to hold the figures of the layout that ``make signoff``
-run 3 recorded, so it can start only from the commit that holds them, and a whole top run takes about four hours.
+Run in the clean clone of commit da7b49b on the outputs of ``make signoff`` run 3 (the same built layouts, views and
+slice sign-off run; between 2868cba and da7b49b only documents, the run records, ``runs/signoff.csv`` with run 3's
+figures and two report scripts under ``tests/checks`` changed, none of which a layout or a check reads), as
+``signoff run signoff/emory_amc.toml --release -j 10 --out build/release/emory_amc``, from 05:47 to 09:10 (3 hours
+23 minutes), beside the hand-off, two DRC draws and a trial build under ``nice``::
+
+    PASS  drc          3 of 3 items passed, 3698 s
+    PASS  slack        42 of 42 items passed, 4299 s
+    PASS  ir           2 of 2 items passed, 11450 s
+    PASS  routing      6 of 6 items passed, 12118 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 84 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS emory_amc: 32 passed; not applicable: frozen, antenna
+
+Its figures equal the top's row in ``runs/signoff.csv`` (setup +13.2 ps at SS, hold +19.8 ps at FF, 11,086 um2 of
+cells, 347.9 mW). ``levels`` read the slice's ``make signoff`` run 3 (SIGNOFF PASS on the same GDS and RTL). The top
+has no release-only fault, so its 13 faults are those of every run.
