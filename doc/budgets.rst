@@ -181,6 +181,27 @@ new context were not measured. On run 3's context a return-bus budget of 710 ps 
 ``rsp_ready`` at 660 ps is 25 ps short of the 685 ps that ``u_slice0``'s copy is given, so the top's return-ready
 wiring must gain that too. Neither trial is committed; the next attempt starts from the second, in a whole run.
 
+A third trial, on a clone of commit 1ea3386 rebuilt on a replaced machine, is kept as ``runs/budget_trial3.patch``
+(``git apply runs/budget_trial3.patch``, then ``make final-slice final-top``); it is not the committed flow. It
+takes the second trial's split with the return bus and the burst outputs at 700 ps, and the slice's setup margin at
+8 ps in place of 0, since sign-off's extraction read the second trial 2.7 ps below the flow's. The slice's flow
+then ended its route stage at +2.6 ps of setup (hold +8.1 ps, 34,958 cells, 6,318 um2): the repair reached the
+8 ps margin everywhere but the enables of the return FIFO's gates behind ``rsp_ready`` at 660 ps (+2.6 to +4.7 ps)
+and one burst output (+2.6 ps). The top built on it ended its ECO stage at +12.6 ps of setup and +7.7 ps of hold
+on its routed wires, with 29 tracks of overflow at the start of detailed routing (24 on run 3's layout) and 21
+limit violations after the ECO round (57 on run 3's). No sign-off timing, hand-off budgets or whole run was made
+on this trial.
+
+The cause of ``rsp_ready``'s late arrival in the context was read on the routed top of run 3's layout (rebuilt on
+the replaced machine, the same GDS byte for byte) with the flow's extraction at SS: from ``rsp0_ready`` the path
+runs through the port buffer (49 ps) and then two delay cells that the top's hold repair put there, an
+``HB4xp67`` of 107 ps and an ``HB1xp67`` of 48 ps, before the pin of ``u_slice0``. They answer the hold time that
+the slice's fast view gives ``rsp_ready`` (about 70 ps against its clock pin, from the return FIFO's gate enables,
+whose gates are clocked at the root of their branch), so the 25 ps that the split lacks lie in the top's hold
+padding, not in its wires. A split that holds therefore needs the hold requirement at ``rsp_ready`` met inside the
+slice (a minimum budget that lets the slice's own repair pad the pin, so that its view asks less of the top), or
+finer delay cells in the top's hold repair at that pin; neither has been tried.
+
 The trial run of ``make handoff`` at commit b3f4d8e, on the top of sign-off run 4 (flow 5aa0433) and the slice
 of flow 62c5e03, gave the same picture (burst -467.6 ps at SS, ``u_slice1`` burst hold -28.7 ps at FF).
 

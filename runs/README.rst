@@ -406,6 +406,39 @@ figures of the last whole sign-off run that was recorded.
      - not run
      - not read
      - ``../doc/budgets.rst``
+   * - amc_slice, trial 3
+     - 50fd5dd
+     - 1ea3386 with ``budget_trial3.patch``
+     - routed
+     - +2.6 ps routed
+     - 0
+     - +8.1 ps routed
+     - 0
+     - not run
+     - 6,318
+     - ``../doc/budgets.rst``
+   * - emory_amc, trial on slice trial 3
+     - 50fd5dd
+     - 1ea3386 with ``budget_trial3.patch``
+     - routed, ECO
+     - +12.6 ps after the ECO round
+     - 0
+     - +7.7 ps after the ECO round
+     - 29
+     - not run
+     - not read
+     - ``../doc/budgets.rst``
+   * - both levels, rebuilt on a replaced machine
+     - 50fd5dd
+     - 1ea3386
+     - GDS (``make final-slice final-top``)
+     - top +10.7 ps after the ECO round
+     - 0
+     - top +8.0 ps after the ECO round
+     - 24
+     - not run
+     - not read
+     - ``rebuild_replaced_machine.rst``
    * - emory_amc, release run
      - 50fd5dd
      - da7b49b (layout of run 3)
