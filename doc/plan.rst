@@ -122,7 +122,11 @@ synchronizer, to the hub and the ring node's main side and to each slice's ``rst
 
 A reset of the main domain alone clears the slices, the arbiter, the return buffer state, the counters and the
 configuration, and holds the macro's ``rst_n`` low, so that the macro drops its outstanding commands. All requests
-and beats in flight are dropped, and every ``reqN_ready`` is held low until after release. The ring keeps forwarding
+and beats in flight are dropped, and every ``reqN_ready`` is held low until after release. The macro's ``rst_n``
+follows the hub's reset by one edge, so the hub takes ``rd_valid`` as low and ``cmd_ready`` as high from the edge
+on which its reset acts up to the edge on which the macro first samples ``rst_n`` high again. Whatever the reset's
+length, a read that the macro returns, or a stall that it shows, around the reset then reaches no register that has
+already left reset. The ring keeps forwarding
 flits, and an access to this node meanwhile completes with an error status.
 
 A reset of the ring domain alone clears the ring node. Flits that arrive while it is held and on the first two

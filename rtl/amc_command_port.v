@@ -6,6 +6,7 @@ module amc_command_port #(
     input  wire         scan_en,
     input  wire         scan_mode,
     input  wire         phy_reset_n,
+    input  wire         macro_current,
     input  wire         west_valid,
     input  wire         west_write,
     input  wire [25:0]  west_addr,
@@ -52,9 +53,10 @@ module amc_command_port #(
     assign arrival_valid = west_valid | east_valid;
     assign arrival = east_valid ? {east_mask, east_data, east_addr, east_write} : {west_mask, west_data, west_addr, west_write};
 
-    // macro output sampled with no logic in front
+    // cmd_ready is taken as high while the macro's outputs are not current,
+    // so no stall from before a reset is counted
     always @(posedge clk) begin
-        ready_sampled <= cmd_ready;
+        ready_sampled <= cmd_ready | ~macro_current;
     end
 
     // whether the macro took the command at its pins is known a cycle later

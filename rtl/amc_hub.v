@@ -54,6 +54,8 @@ module amc_hub (
     wire         bus_from_buffer;
     wire         capture_clk;
     wire         bus_clk;
+    wire         macro_current;
+    reg          macro_settled;
     reg          capture_valid;
     reg  [511:0] capture_data;
 
@@ -82,6 +84,7 @@ module amc_hub (
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .phy_reset_n      (phy_reset_n),
+        .macro_current    (macro_current),
         .west_valid       (west_valid),
         .west_write       (west_write),
         .west_addr        (west_addr),
@@ -103,11 +106,19 @@ module amc_hub (
         .wr_mask          (wr_mask)
     );
 
-    // capture registers at the macro's output pins take no reset, so that no
-    // logic stands in front of them, because every register that reads them
-    // is reset and the macro is held in reset with the main domain
+    // the macro's outputs are taken as idle from the edge on which the hub's
+    // reset acts up to the edge on which the macro first samples its rst_n
+    // high again, because the macro's reset follows the hub's by one edge and
+    // until then rd_valid and cmd_ready can still belong to dropped commands
     always @(posedge clk) begin
-        capture_valid <= rd_valid;
+        macro_settled <= phy_reset_n & ~reset;
+    end
+
+    assign macro_current = macro_settled & ~reset;
+
+    // read data capture
+    always @(posedge clk) begin
+        capture_valid <= rd_valid & macro_current;
     end
 
     amc_clock_gate u_capture_gate (
