@@ -73,7 +73,7 @@ reason = "the counters are copied into held registers in the main domain and sta
 scheme = "qualified"
 from = ["u_ring.u_config.held_share"]
 to = ["u_ring.u_copy.g_share[*].share"]
-reason = "the shares are held in the main domain from a configuration write until its acknowledge, and the ring domain's copy is loaded only on the synchronized configuration acknowledge"
+reason = "the shares are loaded into held registers in the main domain on the snapshot capture and stay still until the next snapshot request; the ring domain's copy takes them only on the synchronized snapshot acknowledge during a reload"
 
 # the macro's views as the view script writes them
 [[rebuilt]]
