@@ -90,7 +90,8 @@ the beat and ``rspN_valid`` are held until the beat is accepted. A beat is retur
 the request.
 
 The network must accept return beats without waiting for progress on any request link. A port whose return link
-is stalled keeps accepting requests until its own resources are full and then holds ``reqN_ready`` low. It never
+is stalled keeps accepting requests until its own resources are full and then holds ``reqN_ready`` low, and how
+many it takes first is free. It never
 stops the requests, writes or reads of another port.
 
 Order and collisions
@@ -114,8 +115,9 @@ read data of several ports waiting for the return bus  the bus carries one burst
                                                        that have data waiting and return space
 a read when the return buffer or the port's share      the port's oldest burst waits and the port's later bursts
 is full                                                wait behind it; other ports are not held
-the return link of a port stalled                      the port's reads hold their buffer entries, at most its share,
-                                                       and at most 4 while 16 or fewer are free
+the return link of a port stalled                      the port's reads hold at most its share of buffer entries,
+                                                       and take a new one while 16 or fewer are free only if they
+                                                       hold fewer than 4
 ``cmd_ready`` low                                      no burst is launched to the macro and none is lost
 =====================================================  ==========================================================
 
@@ -139,6 +141,9 @@ synchronized reset passes through one more register before it reaches the logic.
 that samples the new level of the port as the first edge, every main-domain register acts on a change of ``rst_n``
 on the fourth ``clk`` edge, and the ring node acts on a change of ``ring_rst_n`` on the third ``ring_clk`` edge. Both
 assertion and release follow this timing.
+
+At power-up both resets must act with their clocks running, and ``rst_n`` must be released only after
+``ring_rst_n`` has acted. Later either clock may stop, and its domain resumes where it stopped.
 
 A reset of the main domain (``rst_n`` low) clears the slices, the arbiter, the return buffer state, the event
 counters and the configuration, and holds the macro's ``rst_n`` low. Requests accepted before it and all their
@@ -182,8 +187,11 @@ completes with an error status when:
 - the main domain is in reset or the configuration copy is being reloaded after a reset of either domain,
 - a configuration write arrives while an earlier one is still being carried to the main domain,
 - a counter is read while a snapshot is being taken, or before the first snapshot after a reset of either domain,
-- a snapshot is requested while an earlier one is being taken,
+- a snapshot is requested while an earlier one is still being carried to the main domain,
 - the address is not mapped, or a read-only register is written.
+
+An access that completes with an error status changes nothing. The node sees a main reset within 3 ``ring_clk``
+cycles after it acts, and handles an access before then as one made before the reset.
 
 Registers
 ---------
@@ -198,14 +206,15 @@ Address        Name          Access  Reset        Function
 0x11 + 4N      ``RDBURSTS``  RO      0            read bursts granted to slice N
 0x12 + 4N      ``WRBURSTS``  RO      0            write bursts granted to slice N
 0x13 + 4N      ``BEATS``     RO      0            beats returned on port N
-0x20           ``STALLS``    RO      0            cycles with ``cmd_ready`` low
+0x20           ``STALLS``    RO      0            cycles with ``cmd_ready`` low once the macro is out of reset
 0x21           ``BLOCKED``   RO      0            cycles with a read held back by the return buffer or a share
 =============  ============  ======  ===========  ==============================================================
 
 Counters are 32 bits wide and wrap, and count an event one cycle after it. A ``SHARE`` write takes data bits
-[6:0] and ignores the rest. A snapshot copies all of them on one ``clk`` edge. A share of 0 stops the
-slice's reads, and shares above 64 act as 64. A configuration write takes effect in the main domain within 10
-``ring_clk`` cycles.
+[6:0] and ignores the rest, and a read returns them in bits [6:0], with the other bits 0. A snapshot copies all of
+them on one ``clk`` edge. A share of 0 stops the slice's reads, and shares above 64 act as 64. A configuration write
+takes effect in the main domain, and a configuration write or snapshot request has been carried, within 10
+``ring_clk`` cycles. After a reset of either domain ends, the copy is reloaded within 20 ``ring_clk`` cycles.
 
 Test ports
 ----------
