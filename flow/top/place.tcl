@@ -12,6 +12,61 @@ set dbu [$block getDbUnitsPerMicron]
 # strip, the hub, the corridor and the north margin
 global_placement -density $place_density -random_seed $place_seed
 
+# The ring node's registers that take a slice's event pin stand at the point
+# of the ring region nearest to that pin. Placed for wire length they went up
+# to 75 um into the region, and the path from the east column's event
+# registers, which crosses the die, kept 1 ps of setup at the flow's ECO.
+detailed_placement
+
+# the slice event pin that a register's data come from, through at most
+# three cells (the reset gate and the pin buffer)
+proc event_pin {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::slice_master && [string match evt_* [[$iterm getMTerm] getName]]} {
+            return $iterm
+        }
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set pin [event_pin [$input getNet] [expr {$depth - 1}]]
+                if {$pin ne ""} {
+                    return $pin
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set event_registers 0
+foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    foreach inst [$group getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [event_pin [[$inst findITerm D] getNet] 3]
+        if {$pin eq ""} {
+            continue
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
+        set y [expr {min(max($pin_y, [$box yMin]), [$box yMax] - $height)}]
+        $inst setLocation $x $y
+        incr event_registers
+    }
+}
+puts "event registers set beside their slices: $event_registers"
+
 # The registers of the column and ring regions keep the places that the
 # regions gave them, and the regions go: the legalizer treats a region as a fence and moved the repairs'
 # buffers, which join no group, up to 260 um out of it.
