@@ -20,6 +20,7 @@ package amc_tb_pkg;
   longint   accepted = 0;
   longint   stall_cycles = 0;
   int       outstanding = 0;
+  longint   late_returns = 0;
 
   // bench to macro model
   bit checks_on = 0;
@@ -27,6 +28,7 @@ package amc_tb_pkg;
   bit force_stall = 0;
   bit scan_pins_low = 0;
   int latency_override = 0;
+  bit reset_late = 0;
 
   function automatic logic [31:0] initial_word(logic [29:0] word);
     logic [31:0] x;

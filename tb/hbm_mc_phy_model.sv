@@ -25,7 +25,11 @@ module hbm_mc_phy (
   int           stall_high;
   int           stall_random;
   int unsigned  seed;
+  int           late;
   logic [31:0]  noise;
+  logic         rst_n_sampled;
+  bit           late_edge;
+  bit           late_drop;
   longint       cycle;
   logic [511:0] memory [logic [25:0]];
   pending_t     pending[$];
@@ -38,18 +42,23 @@ module hbm_mc_phy (
     stall_high = 0;
     stall_random = 0;
     seed = 1;
+    late = 0;
     void'($value$plusargs("phy_latency=%d", latency));
     void'($value$plusargs("phy_stall_start=%d", stall_start));
     void'($value$plusargs("phy_stall_low=%d", stall_low));
     void'($value$plusargs("phy_stall_high=%d", stall_high));
     void'($value$plusargs("phy_stall_random=%d", stall_random));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phy_reset_late=%d", late));
+    reset_late = late != 0;
     if (latency < 2) begin
       $error("hbm_mc_phy: phy_latency must be 2 or more");
       latency = 2;
     end
     noise = 32'h1234_5678 ^ seed;
     cycle = 0;
+    rst_n_sampled = 1'b0;
+    late_drop = 0;
     pending.delete();
     cmd_ready = 1'b1;
     rd_valid = 1'b0;
@@ -116,14 +125,20 @@ module hbm_mc_phy (
     if (!cmd_ready && checks_on)
       stall_cycles++;
 
+    // with reset_late, the first edge that samples rst_n low still returns a read, which the
+    // integration guide leaves open; the pending reads are dropped on the next edge, even when
+    // that edge samples rst_n high again
+    late_edge = reset_late && checks_on && rst_n === 1'b0 && rst_n_sampled === 1'b1;
+    rst_n_sampled = rst_n;
+
     // nothing is executed before the bench has seen the reset act
-    if (rst_n !== 1'b1 || !checks_on) begin
+    if ((rst_n !== 1'b1 || !checks_on || late_drop) && !late_edge) begin
       pending.delete();
       outstanding = 0;
       rd_valid <= 1'b0;
       rd_data <= 'x;
     end else begin
-      if (cmd_valid === 1'b1 && cmd_ready) begin
+      if (!late_edge && cmd_valid === 1'b1 && cmd_ready) begin
         value = stored(cmd_addr);
         command.write = cmd_write;
         command.addr = cmd_addr;
@@ -152,12 +167,15 @@ module hbm_mc_phy (
         returns.push_back('{index: pending[0].index, cycle: cycle + 1});
         void'(pending.pop_front());
         outstanding--;
+        if (late_edge)
+          late_returns++;
       end else begin
         rd_valid <= 1'b0;
         rd_data <= 'x;
       end
     end
 
+    late_drop = late_edge;
     cmd_ready <= ready_next();
   end
 

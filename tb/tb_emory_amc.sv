@@ -1491,6 +1491,240 @@ module tb_emory_amc;
     check_counters(0, 0, "main_reset");
   endtask
 
+  // fully coalesced reads of eight words of one burst each; bit 25 of every burst is 1, which no
+  // vector set uses, so the data are the macro model's first values
+  task automatic make_read_set(string name, int requests);
+    take_commands();
+    set_name = name;
+    written_pair.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < REQUEST_MAX; i++)
+        request_mem[p * REQUEST_MAX + i] = '0;
+      for (int i = 0; i < BURST_MAX; i++)
+        burst_mem[p * BURST_MAX + i] = '0;
+      for (int i = 0; i < BEAT_MAX; i++)
+        beat_mem[p * BEAT_MAX + i] = '0;
+      for (int i = 0; i < requests; i++) begin
+        logic [25:0]  burst;
+        logic [3:0]   first;
+        logic [575:0] record;
+        logic [607:0] command;
+        logic [287:0] beat;
+        burst = {1'b1, 25'($urandom)};
+        first = 4'($urandom);
+        record = '0;
+        record[11] = 1'b1;
+        record[19:12] = 8'hFF;
+        record[29:20] = 10'($urandom);
+        command = '0;
+        command[3] = 1'b1;
+        command[29:4] = burst;
+        beat = '0;
+        beat[9:0] = record[29:20];
+        beat[17:10] = 8'hFF;
+        beat[18] = 1'b1;
+        beat[31] = 1'b1;
+        for (int l = 0; l < 8; l++) begin
+          logic [3:0] word;
+          word = first + 4'(2 * l);
+          record[32 + 32 * l +: 32] = {burst, word, 2'($urandom)};
+          beat[32 + 32 * l +: 32] = initial_word({burst, word});
+        end
+        request_mem[p * REQUEST_MAX + i] = record;
+        burst_mem[p * BURST_MAX + i] = command;
+        beat_mem[p * BEAT_MAX + i] = beat;
+      end
+      request_count[p] = requests;
+      burst_count[p] = requests;
+      beat_count[p] = requests;
+    end
+  endtask
+
+  // 0.2 periods after rising edge number, or at once if it has passed
+  task automatic after_edge(longint number);
+    while (cycle < number) begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+    end
+  endtask
+
+  // a main reset sampled low on exactly edges rising edges; counting the first of them as edge 1,
+  // the reset acts on edge 4 and the release on edge edges + 4
+  task automatic main_reset_pulse(int edges, bit ready_low);
+    longint low_edge;
+    longint acts;
+    longint released;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    hold_check = 0;
+    for (int p = 0; p < PORTS; p++)
+      link_quiet[p] = 0;
+    low_edge = cycle + 1;
+    acts = low_edge + 3;
+    released = low_edge + edges + 3;
+    after_edge(low_edge + edges - 1);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    release_edge = low_edge + edges;
+
+    fork
+      // cmd_ready low up to the last edge in reset and high from the edge on which the release acts
+      begin
+        if (ready_low) begin
+          after_edge(released - 2);
+          force_stall = 0;
+        end
+      end
+
+      // everything accepted up to the edge on which the reset acts is dropped
+      begin
+        after_edge(acts);
+        take_commands();
+        no_commands_from = acts + 1;
+        no_commands_to = released;
+        for (int p = 0; p < PORTS; p++) begin
+          driver_on[p] = 0;
+          burst_next[p] = 0;
+          burst_total[p] = 0;
+          beat_next[p] = 0;
+          beat_total[p] = 0;
+          return_cycles[p].delete();
+          counted_requests[p] = 0;
+          counted_reads[p] = 0;
+          counted_writes[p] = 0;
+          counted_beats[p] = 0;
+          prev_valid[p] = 0;
+          first_ready[p] = -1;
+          first_accept[p] = -1;
+          share_shadow[p] = 32'd48;
+        end
+        cmd_port.delete();
+      end
+    join
+
+    after_edge(released);
+    hold_check = 1;
+
+    // the macro first samples its rst_n high on the edge after the release acts, and STALLS counts
+    // the cycles with cmd_ready low from then on
+    after_edge(released + 1);
+    stalls_at_reset = stall_cycles;
+    if (reset_low_edge != low_edge || reset_high_edge != low_edge + edges)
+      fail($sformatf("main reset pulse sampled low from edge %0d to %0d, expected %0d edges from %0d", reset_low_edge,
+                     reset_high_edge - 1, edges, low_edge));
+  endtask
+
+  // one read of each port at a time, each answered with its own data within limit cycles
+  task automatic read_each(int reads, int limit, string what);
+    for (int i = 0; i < reads; i++) begin
+      longint start;
+      for (int p = 0; p < PORTS; p++) begin
+        start_port(p, 1, i);
+        driver_total[p] = i + 1;
+        burst_total[p] = i + 1;
+        beat_total[p] = i + 1;
+      end
+      start = cycle;
+      while (!all_done() && cycle < start + limit)
+        @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (beat_next[p] <= i)
+          fail($sformatf("%s: port %0d got no beat for read %0d within %0d cycles (requests %0d, bursts %0d)", what, p, i,
+                         limit, driver_next[p], burst_next[p]));
+    end
+    wait_cycles(100);
+  endtask
+
+  // main resets of one to three edges with about 30 reads in flight at the macro; the late macro model
+  // still returns a read on the first edge that samples its rst_n low
+  task automatic short_reset_case(int edges, bit late, bit ready_low);
+    string       what;
+    logic [31:0] value;
+    int          waited;
+    int          errors_before;
+    longint      stalls_before;
+    longint      beats_before [PORTS];
+    bit          waiting;
+    what = $sformatf("short_reset, %0d edge", edges);
+    if (edges > 1)
+      what = {what, "s"};
+    if (late)
+      what = {what, ", late macro"};
+    if (ready_low)
+      what = {what, ", cmd_ready low"};
+    errors_before = errors;
+
+    // a long reset first, so that each case starts from a clean design; the return links are held
+    // at zero from the edge on which each reset acts
+    for (int p = 0; p < PORTS; p++)
+      link_quiet[p] = 0;
+    main_reset_assert();
+    main_reset_release();
+    check_ready_after_release({what, ", long reset before"});
+    ring_poll(REG_ID, 100, value, waited);
+    ring_write_share(2, 30);
+
+    // reads in flight on every port
+    reset_late = late;
+    stall_pattern_on = ready_low;
+    make_read_set("short_reset_before", 64);
+    for (int p = 0; p < PORTS; p++)
+      rsp_mode[p] = 0;
+    for (int p = 0; p < PORTS; p++)
+      beats_before[p] = total_beats[p];
+    start_ports(4'hF, 0);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      waiting = outstanding < 26;
+      for (int p = 0; p < PORTS; p++)
+        if (total_beats[p] - beats_before[p] < 8)
+          waiting = 1;
+    end while (waiting && waited < 400);
+    // cmd_ready held low from three cycles before the reset
+    if (ready_low) begin
+      @(negedge clk);
+      stall_pattern_on = 0;
+      force_stall = 1;
+      wait_cycles(3);
+    end
+    $display("%s: reset with %0d reads outstanding at the macro", what, outstanding);
+    if (outstanding < 20)
+      fail($sformatf("%s: only %0d reads outstanding at the macro", what, outstanding));
+    main_reset_pulse(edges, ready_low);
+    stall_pattern_on = ready_low;
+    stalls_before = stall_cycles;
+
+    // no beat before the first read after the release
+    check_ready_after_release(what);
+    wait_cycles(300);
+    make_read_set("short_reset_after", 4);
+    read_each(4, 300, what);
+    stall_pattern_on = 0;
+    wait_cycles(20);
+    if (ready_low && stall_cycles == stalls_before)
+      fail($sformatf("%s: cmd_ready was never low after the release (check +phy_stall_* plusargs)", what));
+
+    // configuration and counters restart
+    ring_poll(REG_ID, 100, value, waited);
+    ring_expect(OP_READ, REG_SHARE + 8'd2, 32'h0, OP_OK, 32'd48, {what, ", SHARE2"});
+    ring_expect(OP_READ, REG_REQS, 32'h0, OP_ERROR, 32'h0, {what, ", counter before the first snapshot"});
+    check_counters(0, 0, what);
+    $display("%s: %0d errors", what, errors - errors_before);
+  endtask
+
+  task automatic run_short_reset();
+    for (int ready_low = 0; ready_low < 2; ready_low++)
+      for (int late = 0; late < 2; late++)
+        for (int edges = 1; edges <= 3; edges++)
+          short_reset_case(edges, late, ready_low);
+    if (late_returns == 0)
+      fail("short_reset: the late macro model never returned a read on its first edge in reset");
+    $display("short_reset: %0d reads returned by the late macro model on its first edge in reset", late_returns);
+  endtask
+
   task automatic run_ring_reset();
     longint handled;
     logic [31:0] value;
@@ -1885,6 +2119,7 @@ module tb_emory_amc;
       "cmd_stall": run_cmd_stall();
       "rsp_stall": run_rsp_stall();
       "main_reset": run_main_reset();
+      "short_reset": run_short_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "directed": run_directed();
