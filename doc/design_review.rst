@@ -66,7 +66,7 @@ been made yet, is listed as open in the README and in ``signoff/pending``.
      - minor
      - A main reset with 40 reads outstanding; the given macro figures have no reset pin.
      - ``rst_n`` with recovery and removal arcs in the macro's Liberty, drop-on-reset in the model, both stated in the integration notes.
-     - bench ``main_reset``
+     - bench ``main_reset``; bench ``short_reset`` (resets of one to three edges, a macro that returns a read on its first edge in reset)
    * - DR-11
      - minor
      - Flits lost around a ring reset are not specified.
