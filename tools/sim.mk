@@ -26,6 +26,7 @@ TB_RUNS_OWN := \
 	'+test=cmd_stall +phy_stall_start=300 +phy_stall_low=300 +phy_stall_high=200 +phy_stall_random=20' \
 	'+test=rsp_stall' \
 	'+test=main_reset' \
+	'+test=short_reset +phy_stall_random=10' \
 	'+test=ring_reset' \
 	'+test=ring' \
 	'+test=directed'
