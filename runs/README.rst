@@ -432,9 +432,9 @@ figures of the last whole sign-off run that was recorded.
      - 50fd5dd
      - 1ea3386
      - GDS (``make final-slice final-top``)
-     - top +10.7 ps after the ECO round
+     - top +22.9 ps after the ECO round (+10.7 ps routed)
      - 0
-     - top +8.0 ps after the ECO round
+     - top +20.4 ps after the ECO round (+8.0 ps routed)
      - 24
      - not run
      - not read
@@ -450,3 +450,47 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 11,086
      - ``release_runs.rst``
+   * - emory_amc, main-reset mend, flow unchanged
+     - 81a5c22
+     - 97714cb
+     - routed, ECO, GDS
+     - +1.0 ps after the ECO round (-12.7 ps routed)
+     - 0
+     - +20.1 ps
+     - 31
+     - not run
+     - 11,473
+     - ``main_reset_mend.rst``
+   * - emory_amc, main-reset mend, event registers placed
+     - 81a5c22
+     - 0a1b787
+     - routed, ECO, GDS; sign-off parasitics and slack
+     - +13.4 ps after the ECO round, +5.0 ps in sign-off
+     - 0
+     - +19.2 ps, +18.9 ps in sign-off
+     - 14
+     - not run
+     - 11,268
+     - ``main_reset_mend.rst``
+   * - amc_slice, ``make signoff`` run 4
+     - 81a5c22
+     - cb88db1
+     - sign-off, SIGNOFF PASS
+     - +27.5 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - pass
+     - 6,219
+     - ``make_signoff_run4.rst``
+   * - emory_amc, ``make signoff`` run 4
+     - 81a5c22
+     - cb88db1
+     - sign-off, SIGNOFF PASS; flat timing FAIL (-3.73 ps at SS)
+     - +5.0 ps
+     - 0
+     - +18.9 ps
+     - 14
+     - pass
+     - 10,984
+     - ``make_signoff_run4.rst``

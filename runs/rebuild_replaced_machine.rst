@@ -14,6 +14,6 @@ emory_amc   5e82e1a3e20b396140919fedc9bc0898      synth 13, floorplan 3, place 5
                                                   eco 48, gds 43
 ==========  ====================================  ==================================================
 
-The flow's figures of the top after its ECO round were +10.7 ps of setup and +8.0 ps of hold on the routed wires,
-with 24 tracks of overflow at the start of detailed routing. The sign-off command was not run on this rebuild;
+The flow's figures of the top were +10.7 ps of setup and +8.0 ps of hold on the routed wires before its ECO
+round and +22.9 ps and +20.4 ps after it, with 24 tracks of overflow at the start of detailed routing. The sign-off command was not run on this rebuild;
 run 3's verdicts stand for these layouts since their GDS are the same files.
