@@ -41,8 +41,10 @@ return to windows judged before more often than an even draw would (ten even dra
 each adds less than the one before. The other 42 windows have had no DRC run. Markers in the
 11 rules that stock blocks break too are counted by the command and not judged.
 
-Top
----
+Top, run 3's layout
+-------------------
+
+These draws judged the GDS of release 1.0. Run 4's top is a new layout, and its draws follow in the next section.
 
 =============  ======  =======  ======  ===========  ========  ===========
 Level          Seed    Windows  Placed  New windows  Verdict   Time
@@ -67,5 +69,27 @@ hold layout (726 of about 1,440). As at the slice, the draws return to windows j
 even draws would: the last two added 41 and 34 windows each. Markers in the 16 rules that stock blocks break too
 are counted by the command and not judged.
 
-Open: neither die has been judged whole. The slice's 42 and the top's roughly 710 windows in the L that no draw has
-judged need further draws, and the top's draws take two to three and a half hours each beside other work.
+Top, run 4's layout
+-------------------
+
+The top of ``make signoff`` run 4 (main-reset mend, MD5 119aaf1938c00f4fbe60f193b689e68f) is a new layout, so the
+draws above do not count for it. Further draws were made on it as ``signoff run signoff/emory_amc.toml --only drc
+--seed N`` under ``nice -n 19`` beside the other work of the session:
+
+=============  ======  =======  ======  ===========  ========  ===========
+Level          Seed    Windows  Placed  New windows  Verdict   Time
+=============  ======  =======  ======  ===========  ========  ===========
+emory_amc      0 (*)   360      352     352          clean     in run 4
+emory_amc      2       360      346     130          clean     51 min
+emory_amc      3       360      342     69           clean     38 min
+emory_amc      4       360      342     68           clean     38 min
+=============  ======  =======  ======  ===========  ========  ===========
+
+(*) the draw of ``make signoff`` run 4. Seed 2 ran at ``-j 4`` beside the run, seeds 3 and 4 at ``-j 6`` side by
+side after it.
+
+The draws judged 619 of the top's 1,800 windows by place (34.4%), about 43% of the roughly 1,440 that hold layout
+in the L, each with no marker in a judged rule; 58 windows over a black box could not be placed.
+
+Open: neither die has been judged whole. The slice's 42 and about 820 of run 4's top windows in the L have had no
+draw.
