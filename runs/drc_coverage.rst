@@ -83,13 +83,15 @@ emory_amc      0 (*)   360      352     352          clean     in run 4
 emory_amc      2       360      346     130          clean     51 min
 emory_amc      3       360      342     69           clean     38 min
 emory_amc      4       360      342     68           clean     38 min
+emory_amc      5       360      350     50           clean     39 min
+emory_amc      6       360      350     45           clean     38 min
 =============  ======  =======  ======  ===========  ========  ===========
 
-(*) the draw of ``make signoff`` run 4. Seed 2 ran at ``-j 4`` beside the run, seeds 3 and 4 at ``-j 6`` side by
-side after it.
+(*) the draw of ``make signoff`` run 4. Seed 2 ran at ``-j 4`` beside the run, seeds 3 and 4 at ``-j 6`` and seeds
+5 and 6 at ``-j 7`` side by side after it.
 
-The draws judged 619 of the top's 1,800 windows by place (34.4%), about 43% of the roughly 1,440 that hold layout
-in the L, each with no marker in a judged rule; 58 windows over a black box could not be placed.
+The draws judged 714 of the top's 1,800 windows by place (39.7%), about half of the roughly 1,440 that hold layout
+in the L, each with no marker in a judged rule; 78 windows over a black box could not be placed.
 
-Open: neither die has been judged whole. The slice's 42 and about 820 of run 4's top windows in the L have had no
+Open: neither die has been judged whole. The slice's 42 and about 730 of run 4's top windows in the L have had no
 draw.
