@@ -1,23 +1,43 @@
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../read_design.tcl
 
+# Two rounds. The first repairs the routed design on the route stage's own
+# extraction. The second repairs the first one's result on its DEF extracted
+# as sign-off extracts it (FLOW_ECO_PARASITICS, flow/extract.tcl), where a
+# 30 fF wire over a slice took 23 ps more than in the router's extraction.
+# The second round writes the final DEF and netlist.
+set eco_parasitics [expr {[info exists env(FLOW_ECO_PARASITICS)] ? $env(FLOW_ECO_PARASITICS) : ""}]
+if {$eco_parasitics eq ""} {
+    set eco_stage eco_1
+    set eco_from $build_dir/5_route.odb
+    set spef_file $build_dir/5_route.spef
+} else {
+    set eco_stage eco
+    set eco_from $build_dir/6_eco_1.odb
+    set spef_file $eco_parasitics
+}
+
 # routed design
 set clock_tree_built 1
-read_design $build_dir/5_route.odb -corners {SS FF} -wires
+read_design $eco_from -corners {SS FF} -wires
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# the routed wires' parasitics from the route stage's extraction; extracting
-# here would drop the router's patches before the database is written
-read_spef -corner slow $build_dir/5_route.spef
-read_spef -corner fast $build_dir/5_route.spef
+# the routed wires' parasitics from an extraction of the same wires;
+# extracting here would drop the router's patches before the database is
+# written
+proc read_wires {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::spef_file
+    }
+}
+read_wires
 
 # port budgets again, from the mean clock arrival on the extracted wires
 source [file dirname [info script]]/../read_constraints.tcl
-read_spef -corner slow $build_dir/5_route.spef
-read_spef -corner fast $build_dir/5_route.spef
+read_wires
 
 proc arrival_at {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -380,27 +400,33 @@ if {$eco_round} {
     puts "nets routed again: [dict size $touched]"
     global_route -end_incremental
     set_thread_count $route_threads
-    detailed_route -output_drc $build_dir/reports/eco.drc.rpt -or_seed $route_seed -verbose 1
+    detailed_route -output_drc $build_dir/reports/$eco_stage.drc.rpt -or_seed $route_seed -verbose 1
     set_thread_count $threads
     filler_placement $fill_cells
     global_connect
     check_placement
 }
 
-write_db $build_dir/6_eco.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v
+# the first round's DEF is what the sign-off command extracts for the second
+if {$eco_stage eq "eco_1"} {
+    write_db $build_dir/6_eco_1.odb
+    write_def $build_dir/6_eco_1.def
+} else {
+    write_db $build_dir/6_eco.odb
+    write_def $build_dir/final.def
+    write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v
+}
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 set route_violations 0
-if {$eco_round && [file exists $build_dir/reports/eco.drc.rpt]} {
-    set drc_file [open $build_dir/reports/eco.drc.rpt]
+if {$eco_round && [file exists $build_dir/reports/$eco_stage.drc.rpt]} {
+    set drc_file [open $build_dir/reports/$eco_stage.drc.rpt]
     set route_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file
 }
 
-set stage eco
+set stage $eco_stage
 set cells_placed 1
 set parasitics_ready 1
 source [file dirname [info script]]/../report_stage.tcl

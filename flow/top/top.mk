@@ -67,6 +67,9 @@ $(FLOW_TOP)/congestion.inputs: $(FLOW_TOP)/4_place.def $(TOP_STAGE_INPUTS) $(emo
 $(FLOW_TOP)/cts.inputs: $(FLOW_TOP)/4_place.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/cts.tcl $(emory_amc_SCRIPTS)/facing.tcl FORCE
 $(FLOW_TOP)/route.inputs: $(FLOW_TOP)/4_cts.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/route.tcl FORCE
 $(FLOW_TOP)/eco.inputs: $(FLOW_TOP)/5_route.def $(SLICE_ABSTRACT) $(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/eco.tcl $(emory_amc_SCRIPTS)/facing.tcl FORCE
+$(FLOW_TOP)/eco_extraction.inputs: $(FLOW_TOP)/6_eco_1.def $(SLICE_ABSTRACT) flow/extract.tcl FORCE
+$(FLOW_TOP)/eco_2.inputs: $(FLOW_TOP)/6_eco_1.odb $(FLOW_TOP)/6_eco_1.spef $(SLICE_ABSTRACT) \
+	$(TOP_STAGE_INPUTS) $(emory_amc_SCRIPTS)/eco.tcl $(emory_amc_SCRIPTS)/facing.tcl FORCE
 $(FLOW_TOP)/gds.inputs: $(FLOW_TOP)/final.def $(emory_amc_BLOCK_GDS) $(emory_amc_SCRIPTS)/finish.py FORCE
 
 signoff/emory_amc_bumps.toml: $(FLOW_TOP)/reports/bumps.rpt $(emory_amc_SCRIPTS)/bumps.tcl
