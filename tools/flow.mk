@@ -42,6 +42,13 @@ $(FLOW_OUT)/%/4_cts.odb $(FLOW_OUT)/%/4_cts.def: $(FLOW_OUT)/%/cts.inputs
 $(FLOW_OUT)/%/5_route.odb $(FLOW_OUT)/%/final.def $(FLOW_OUT)/%/final.v: $(FLOW_OUT)/%/route.inputs
 	$(call flow_step,route,$(PNR_RUN) $($*_SCRIPTS)/route.tcl)
 
+# The parasitics of a routed DEF as sign-off extracts them (flow/extract.tcl).
+# The router's own extraction was seen to give a long wire 23 ps less delay
+# than sign-off's, so this extraction runs in OpenROAD.
+EXTRACT := openroad
+EXTRACT_RUN = EXTRACT_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules EXTRACT_RC=$(FLOW_PLATFORM)/setRC.tcl \
+	$(EXTRACT) -no_splash -no_init -threads 1 -exit flow/extract.tcl
+
 # the views of a partition, each in a session of its own with one corner loaded
 $(FLOW_OUT)/%/views/views.pass: $(FLOW_OUT)/%/views.inputs
 	@rm -f $@

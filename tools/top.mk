@@ -35,8 +35,18 @@ flow_step_top = @mkdir -p $(FLOW_TOP)/logs; start=$$(date +%s); echo "emory_amc 
 $(FLOW_TOP)/5_route.odb $(FLOW_TOP)/5_route.def: $(FLOW_TOP)/route.inputs
 	$(call flow_step_top,route,$(PNR_RUN_TOP) $(emory_amc_SCRIPTS)/route.tcl)
 
-$(FLOW_TOP)/6_eco.odb $(FLOW_TOP)/final.def $(FLOW_TOP)/final.v &: $(FLOW_TOP)/eco.inputs
-	$(call flow_step_top,eco,$(PNR_RUN_TOP) $(emory_amc_SCRIPTS)/eco.tcl)
+# the ECO's two rounds, the second on the extraction of the first's DEF as
+# sign-off extracts it
+$(FLOW_TOP)/6_eco_1.odb $(FLOW_TOP)/6_eco_1.def &: $(FLOW_TOP)/eco.inputs
+	$(call flow_step_top,eco_1,$(PNR_RUN_TOP) $(emory_amc_SCRIPTS)/eco.tcl)
+
+$(FLOW_TOP)/6_eco_1.spef: $(FLOW_TOP)/eco_extraction.inputs
+	$(call flow_step_top,extract_eco_1,EXTRACT_LEFS="$(emory_amc_LEFS)" EXTRACT_DEF=$(FLOW_TOP)/6_eco_1.def \
+		EXTRACT_SPEF=$@ $(EXTRACT_RUN))
+
+$(FLOW_TOP)/6_eco.odb $(FLOW_TOP)/final.def $(FLOW_TOP)/final.v &: $(FLOW_TOP)/eco_2.inputs
+	$(call flow_step_top,eco,FLOW_ECO_PARASITICS=$(FLOW_TOP)/6_eco_1.spef \
+		$(PNR_RUN_TOP) $(emory_amc_SCRIPTS)/eco.tcl)
 
 # GDS of the top merged with the slice's, the kit's cells as instances
 $(FLOW_TOP)/final.gds: $(FLOW_TOP)/gds.inputs
