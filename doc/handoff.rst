@@ -216,3 +216,39 @@ of emory_amc``).
 
 Nothing in the folder was read back by the chip's own tools, and the top's views were not compared with flat
 timing.
+
+Hand-off of make signoff run 5
+------------------------------
+
+``make handoff HANDOFF_OUT=build/handoff`` ran in the clean clone of commit 016bad6 right after ``make signoff`` run
+5 there, which signed off both levels on the main-reset mend (``runs/make_signoff_run5.rst``), from 08:04 to 08:20
+(16 minutes, two threads under ``nice -n 15``, beside two DRC draws). The clone's tree had two tracked files
+changed by that run, ``runs/signoff.csv`` (``--record``) and ``doc/integration_results.rst`` (``make
+integration-report``), and the manifest says so.
+
+==========================  ==============================================================================
+Step                        Result
+==========================  ==============================================================================
+inputs                      30 of 30 present; both runs' verdict PASS, every layout file and view unchanged
+                            since the runs read them; 12 committed inputs unchanged
+netlist                     ``amc_slice`` and ``emory_amc``, 4 instances of ``amc_slice`` with 34,599 cells
+                            each, 221,634 leaf instances of 209 masters, 32 memories, 1 macro
+GDS                         one top cell ``emory_amc``, 273 cells, 599.400 x 299.700 um on 47 layers; the
+                            merged slice has the outline, 683,957 instances and 400,954 shapes of its own GDS;
+                            memories and macro empty cells of their own names
+top's views                 SS, TT and FF each in a session of its own, 7 drivers without parasitics and none
+                            of them loaded; LEF with 20 obstructions cut back to an L of 6 corners, 143,712 um2
+budgets                     every session read; FAIL on the margins (below)
+flat timing                 ``func`` and ``shift`` at SS and FF: PASS, 0 failed in each
+manifest                    70 files, 1.06 GB, commit 016bad6, 2 tracked files changed
+verdict                     FAIL results: FAIL budgets: 4 failed (0 unread)
+==========================  ==============================================================================
+
+The budgets fail as on run 3's layouts. At SS the burst outputs of every copy take far more than the 200 ps of
+external delay that the slice was signed off with (worst margins -494.9, -258.2, -497.3 and -491.0 ps for
+``u_slice0`` to ``u_slice3``); at FF the burst outputs of ``u_slice1`` and ``u_slice2`` miss their hold budget by
+14.3 and 4.0 ps, while ``u_slice0`` and ``u_slice3`` keep 18.6 and 34.5 ps. Every flat path meets at every corner
+and in both modes (worst setup +7.94 ps at SS, ``req2_wdata[100]`` into ``u_slice2``; worst hold +9.06 ps at FF
+inside the slices, +10.10 ps from ``u_slice1``'s burst outputs into ``u_pair_west``). The tables of
+``doc/budgets.rst`` are still those of run 3's layouts. ``make handoff-faults`` was not run again on this hand-off.
+

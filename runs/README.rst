@@ -494,3 +494,36 @@ figures of the last whole sign-off run that was recorded.
      - pass
      - 10,984
      - ``make_signoff_run4.rst``
+   * - emory_amc, ECO in two rounds
+     - 81a5c22
+     - 016bad6
+     - routed, ECO, GDS; flat timing on the flow's final DEF
+     - +14.7 ps after the second round (+4.4 ps at its start, on sign-off's extraction); flat +7.94 ps
+     - 0
+     - +20.3 ps
+     - 14
+     - not run
+     - 11,353
+     - ``main_reset_mend.rst``
+   * - amc_slice, ``make signoff`` run 5
+     - 81a5c22
+     - 016bad6
+     - sign-off, SIGNOFF PASS
+     - +27.5 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - pass
+     - 6,219
+     - ``make_signoff_run5.rst``
+   * - emory_amc, ``make signoff`` run 5
+     - 81a5c22
+     - 016bad6
+     - sign-off, SIGNOFF PASS; every own check passes (flat +7.94 ps at SS)
+     - +18.4 ps
+     - 0
+     - +20.0 ps
+     - 14
+     - pass
+     - 11,069
+     - ``make_signoff_run5.rst``

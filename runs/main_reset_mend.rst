@@ -55,6 +55,7 @@ Build                               Commit   Cells   Setup,       Setup,       H
 run 3's layout, rebuilt             9a8f06c  83,897  +10.7 ps     +22.9 ps     +20.4  24        5e82e1a3
 mend, flow unchanged                97714cb  84,167  -12.7 ps     +1.0 ps      +20.1  31        0b9710ab
 mend, event registers placed        0a1b787  81,785  -3.5 ps      +13.4 ps     +19.2  14        119aaf19
+ECO in two rounds                   016bad6  83,229  -3.5 ps      +14.7 ps     +20.3  14        c6b0b2a0
 ==================================  =======  ======  ===========  ===========  =====  ========  ==========
 
 With the mend alone the first placement put ``u_ring.u_counters.event_seen[15]``, the landing register of
@@ -72,5 +73,42 @@ Sign-off
 Before the whole run, ``signoff run signoff/emory_amc.toml --only parasitics,slack`` on the build of 0a1b787 gave
 +5.0 ps of setup at SS (``req1_addr[201]`` into ``u_slice1``) and +18.9 ps of hold at FF. ``make signoff`` run 4 on a
 clean clone of cb88db1 then gave SIGNOFF PASS at both levels with these figures, and every own check passed but flat
-timing in ``func`` at SS, at -3.73 ps on the same path (``make_signoff_run4.rst``). The design is therefore not
-signed off on this layout, and the item stands in ``signoff/pending``.
+timing in ``func`` at SS, at -3.73 ps on the same path (``make_signoff_run4.rst``). The design was therefore not
+signed off on that layout; the next one follows.
+
+The second layout
+-----------------
+
+Read from both reports of run 4, the flat miss had two parts. The flow's extraction gave the path's 30 fF wire over
+``u_slice0`` 66 ps where sign-off's gives 89 ps: both give it about 1,495 ohm, but the layout tool splits it into 26
+pieces with the capacitance spread along them, where sign-off's extraction keeps one resistor with the capacitance
+at its ends. On run 4's routed top, with the flow's constraints, the path had +37.1 ps on the flow's extraction and
++11.2 ps on sign-off's parasitics, and the ECO round had repaired against the first. The second part is the slice's
+view, which let data reach ``req_addr[201]`` about 6 ps later than flat timing does (below).
+
+The ECO stage now runs two rounds (04821bd). The first is the round of run 4, on the route stage's extraction. Its
+DEF is then extracted as sign-off extracts it (``flow/extract.tcl``: the kit's rules, one model, and each via's
+resistance from the kit's RC table, which the technology LEF lacks); on run 4's top that file equals sign-off's
+``SS.spef`` line for line below its header. The second round repairs on that file, with the same 25 ps setup aim,
+and writes the final DEF and netlist. It began at +4.4 ps and ended at +14.7 ps on the flow's extraction (2,864 nets
+routed again, no marker). The slice, the top's stages up to the first round and the first round's result are those
+of 0a1b787, byte for byte. A probe before the whole run, flat timing on the flow's final DEF extracted the same way
+with the slice of run 4, gave +7.94 ps of setup at SS (``req2_wdata[100]`` into ``u_slice2``) and +9.06 ps of hold at
+FF in ``func``, and passed in ``shift``. ``make signoff`` run 5 on a clean clone of 016bad6 then gave SIGNOFF PASS at
+both levels, top setup +18.4 ps at SS and hold +20.0 ps at FF, and every own check passed, flat timing with the
+probe's figures (``make_signoff_run5.rst``).
+
+Tried and not kept: the slice's views written on the same extraction of the slice. Their arcs moved by 1 to 5 ps
+(``req_addr[201]``'s setup 1.5 ps lower, ``clk`` to ``rsp_data[87]`` about 5 ps faster), but the top built on them
+diverged from placement on (-240.7 ps against -57.5 ps there, the tree's registers 93 ps later on the global routes
+than estimated against 37 ps) and ended its ECO at -71.4 ps. The views of run 4 were kept, so that the top's stages
+before the ECO did not change.
+
+The view's part of the gap is not in its extraction. The slice alone, timed with the view's constraints at the
+slews that the top gives (16.5 ps at ``clk``, 20.7 ps at the data pin), needs the data 32.4 ps before its clock pin,
+as the view does; flat timing needs it 25.7 ps before. Flat, the slice's first clock buffer takes 34.0 ps against 39.1
+ps alone: the top's clock buffer drives 0.87 fF there in flat timing, where the slice's port net alone carries 5.5 fF,
+so the slice's own wire from its pin to that buffer is not in the flat analysis (read from the two reports; how the
+timer drops it was not traced). Flat timing therefore clocks a slice's registers some 5 ps early, which is
+pessimistic for setup and optimistic for hold on paths into a slice, and the reverse on paths out of it; this is
+listed as a weakness of the own check.

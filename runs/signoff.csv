@@ -21,16 +21,16 @@ emory_amc,bench_cycles,3758
 emory_amc,bench_power_from_ns,371
 emory_amc,bench_power_to_ns,2371
 emory_amc,bench_read_latency,6
-emory_amc,cell_area_um2,10984.5
+emory_amc,cell_area_um2,11069
 emory_amc,core_area_um2,177703
 emory_amc,die_area_um2,179640
 emory_amc,excepted_endpoints,2568
 emory_amc,exceptions,10
-emory_amc,hold_slack_ns,0.018916
+emory_amc,hold_slack_ns,0.019988
 emory_amc,max_delays_ns,16
 emory_amc,period_ns,1
-emory_amc,power_mw,348.019
-emory_amc,setup_slack_ns,0.004983
+emory_amc,power_mw,348.064
+emory_amc,setup_slack_ns,0.018366
 emory_amc,synth_cells,29944
 emory_amc,timed_endpoints,63109
-emory_amc,wire_length_um,1.84314e+06
+emory_amc,wire_length_um,1.84422e+06
